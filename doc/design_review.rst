@@ -1,0 +1,188 @@
+Greenfinch-CPR design review
+============================
+
+The plan was reviewed twice before design work, by readers who had no part in
+it and worked concrete cases through it by hand. The first round gave R1 to
+R10, the second S1 to S5. Findings raised while the design was built are listed
+as D rows. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. The status column names the
+run that shows the row closed; a row without one is open.
+
+Plan review, first round
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - f was a step per cycle in the phase update but a step per symbol in the
+       instant phases and in the walk-off term; at a 50 MHz offset the
+       instants sit 20 degrees apart after lock.
+     - high
+     - f is per symbol everywhere; theta advances by 4f + P a cycle
+       (Loop, in the specification).
+     - partition ``cfo``; top ``cfo_walkoff``
+     - open
+   * - R2
+     - Deskew by holding reads from half-full overflows: lanes at -3 and +3
+       need 12 entries of 8.
+     - high
+     - Deskew moved behind the buffer (see S1).
+     - partition ``deskew_range``, ``lane_phase``; top ``skew_ends``
+     - open
+   * - R3
+     - A reflected Gray count over a non-power-of-two range wraps in several
+       bits; odd depths have no cyclic one-bit code.
+     - high
+     - Even depths; the centred sequence of 2N codes.
+     - ``model/gray_check.py`` (fails on a plain count of 20); RTL assertion
+     - open
+   * - R4
+     - Loop state without reset locks on another quadrant or stays unknown in
+       four-state simulation; the slave's integrator gets no clock in reset.
+     - high
+     - Loop state resets synchronously; the master-only gate is enabled in
+       reset; continuity load on a master change.
+     - gate-level simulation; partition ``master_load``; top
+       ``master_change``
+     - open
+   * - R5
+     - After reset, enable or a D_k increase the line reads unwritten words.
+     - high
+     - Fill counter masks ``dl_rvalid`` until D_k + 16 writes.
+     - top ``dl_start``
+     - open
+   * - R6
+     - A missing marker held three lanes; a realign aligned on the wrong
+       marker; a valid gap returned stale words.
+     - high
+     - Every lane cycle written with its valid bit; deskew rounds with a
+       spread limit and re-arm; realign drops the open round.
+     - partition ``valid_gap``, ``reset_traffic``; top ``marker_faults``,
+       ``reset_traffic``
+     - open
+   * - R7
+     - Top sinks balanced to the partitions' clock pins gave 250 ps of flat
+       skew; one gate drove four SRAM clock pins.
+     - high
+     - Top sinks balanced to the partitions' flops; a buffered tree below
+       each line's gate.
+     - own flat clock script on the routed top (not built yet)
+     - open
+   * - R8
+     - The west arm was wider than S/2; P0's SRAMs had no site.
+     - medium
+     - Delay-line pins on the partition's east edge; SRAM columns in the
+       spine and in c2; S from S = 3h + b + n and S/2 = w + Wp + Sp.
+     - floorplan report script; top global route
+     - open
+   * - R9
+     - A 3% drop at each level adds up; the SRAM Liberty counts 5.4 mW where
+       1.5 mW is specified.
+     - medium
+     - Drop split 1.0% partition, 2.0% top; a power-free copy of the SRAM
+       Liberty at run time.
+     - ``signoff run`` ir at both levels; own flat sum (not built yet)
+     - open
+   * - R10
+     - The size ceilings looked larger than sign-off allows.
+     - none
+     - Not a fault: the ceiling is twice the estimate and the size check
+       admits 1.5 times it.
+     - -
+     - closed
+
+Plan review, second round
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - With 8 entries, moving the read pointer by 3 for deskew overwrites or
+       underflows at one end of the range whatever the priming level.
+     - high
+     - The buffer stays centred (primed at a synchronized fill of
+       ``EB_DEPTH``/2 - 2); deskew is a core-clock delay of 0 to
+       ``EB_DEPTH`` - 2 words behind it.
+     - partition ``deskew_range``; top ``skew_ends``
+     - open
+   * - S2
+     - A deskew jump of the read pointer changes several Gray bits at once, so
+       the lane side can sample a wrong pointer and re-prime.
+     - high
+     - The exported pointers only hold or step by one; re-priming holds the
+       read pointer instead of jumping it.
+     - RTL assertion on every exported pointer; top ``skew_ends``
+     - open
+   * - S3
+     - A new master that loads the broadcast phase drops its own residual and
+       can settle a quadrant away.
+     - high
+     - Continuity load: every partition keeps the phase it was applying; the
+       new master's residual passes into the others' residuals.
+     - partition ``master_load``; top ``master_change``
+     - open
+   * - S4
+     - After a master change the delays are wrong, since the master runs ahead
+       of its slaves; rewriting D_k alone jumps the data against the loaded
+       phase.
+     - high
+     - MASTER, D_k, W_k, line enables and gains take effect in one core cycle
+       (CMD.APPLY); each partition's load adds -4 f times its delay change;
+       the fill counter holds valid low while the lines refill.
+     - top ``master_change``
+     - open
+   * - S5
+     - The top's IR run draws no current for the partitions, whose abstract
+       and timing model carry no power.
+     - high
+     - The top's IR run takes each partition's measured workload power,
+       drawn at its M6 supply pins, and its total is checked against the
+       flat total.
+     - top IR run (not built yet)
+     - open
+
+Findings during design
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - A one-cycle ``axi_clk`` pulse is seen by two ``core_clk`` edges, so an
+       apply or a clear would act twice.
+     - medium
+     - Toggle in the ``axi_clk`` domain, edge detect in the ``core_clk``
+       domain: one core-cycle pulse.
+     - top ``axi``, ``master_change``
+     - open
+   * - D2
+     - A one-cycle core error pulse can fall between two ``axi_clk`` edges
+       and be lost.
+     - medium
+     - Sticky error bits are kept in the ``core_clk`` domain and read
+       through ``axi_clk`` registers.
+     - top ``marker_faults``
+     - open

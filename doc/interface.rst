@@ -1,0 +1,262 @@
+Greenfinch-CPR interface
+========================
+
+This document gives what is seen at the ports and registers of ``cpr_top`` and
+of the partition ``cpr_subc``. The arithmetic behind the data is in the
+specification.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - -
+     - 1.0 GHz core clock
+   * - ``axi_clk``
+     - in
+     - 1
+     - -
+     - 500 MHz register clock, edges aligned with ``core_clk``
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - in
+     - 1
+     - -
+     - forwarded lane clocks, asynchronous
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset, active low
+   * - ``lane<k>_data``
+     - in
+     - 112
+     - ``lane_clk<k>``
+     - four dual-polarization symbols (symbol bus)
+   * - ``lane<k>_valid``, ``lane<k>_mark``
+     - in
+     - 1
+     - ``lane_clk<k>``
+     - word valid; alignment marker
+   * - ``out<k>_data``
+     - out
+     - 112
+     - ``core_clk``
+     - corrected symbols of subcarrier k
+   * - ``out<k>_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - word valid
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - byte address; bits 1:0 are ignored
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - ``axi_clk``
+     - write data and byte strobes
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - OKAY (0) or SLVERR (2)
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in function; 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 23
+     - per chain
+     - chains 0 to 19 are the partitions' (5 each, partition k at 5k to
+       5k+4), 20 and 21 the top's ``core_clk`` chains, 22 its ``axi_clk`` chain
+
+``out<k>_data`` is the partition's rotator output delayed by one top register.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``, ``lane_clk``, ``rst_n``
+     - in
+     - 1
+     - -
+     - clocks and reset
+   * - ``lane_data``, ``lane_valid``, ``lane_mark``
+     - in
+     - 112, 1, 1
+     - ``lane_clk``
+     - lane input, captured at the pins
+   * - ``out_data``, ``out_valid``
+     - out
+     - 112, 1
+     - ``core_clk``
+     - rotated symbols (stage c2 registers)
+   * - ``dl_wdata``, ``dl_wvalid``
+     - out
+     - 112, 1
+     - ``core_clk``
+     - to the delay line (registered)
+   * - ``dl_rdata``, ``dl_rvalid``
+     - in
+     - 112, 1
+     - ``core_clk``
+     - from the delay line, into stage c0
+   * - ``bco_phase``, ``bco_freq``
+     - out
+     - 16, 20
+     - ``core_clk``
+     - applied phase (instant 0) and frequency of the block at c0
+   * - ``bci_phase``, ``bci_freq``
+     - in
+     - 16, 20
+     - ``core_clk``
+     - broadcast phase and frequency (stage c5 registers)
+   * - ``bci_load``, ``bci_adj``
+     - in
+     - 1, 16
+     - ``core_clk``
+     - continuity load after an applied configuration
+   * - ``dsk_mark``
+     - out
+     - 1
+     - ``core_clk``
+     - one-cycle pulse for each marker read from the buffer
+   * - ``dsk_adj``, ``dsk_apply``
+     - in
+     - 4, 1
+     - ``core_clk``
+     - deskew delay and its strobe
+   * - ``cfg_master``
+     - in
+     - 1
+     - ``core_clk``
+     - master mode
+   * - ``cfg_kp``, ``cfg_ki``, ``cfg_kr``
+     - in
+     - 4 each
+     - ``core_clk``
+     - loop gains (right shifts)
+   * - ``sts_eb_err``, ``sts_eb_run``, ``sts_lock``
+     - out
+     - 1 each
+     - ``core_clk``
+     - buffer error pulse, buffer running, loop locked
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5
+     - per chain
+     - chain 0 ``lane_clk``, chains 1 to 4 ``core_clk``
+
+Every output is driven by a register, and every input except the clocks, the
+reset and the test pins goes to a register first.
+
+Register map
+------------
+
+Byte addresses on ``s_axi_*``; every register is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset)
+   * - 0x000
+     - ID
+     - RO
+     - 0x47435052
+   * - 0x004
+     - CTRL
+     - RW
+     - [3:0] LINE_EN (0xF), [5:4] MASTER (0)
+   * - 0x008
+     - CMD
+     - WO, reads 0
+     - [0] APPLY, [1] REALIGN: writing 1 starts the action
+   * - 0x00C
+     - GAIN
+     - RW
+     - [3:0] KP (1), [7:4] KI (6), [11:8] KR (2)
+   * - 0x010 + 4k
+     - DELAY<k>
+     - RW
+     - [5:0] D_k (D_0 = 1, D_1..D_3 = 10); a write of 0 stores 1
+   * - 0x020 + 4k
+     - WALK<k>
+     - RW
+     - [7:0] W_k, signed symbols (0)
+   * - 0x030
+     - STATUS
+     - RO
+     - [3:0] EB_RUN per lane, [7:4] LOCK per lane, [8] DSK_DONE
+   * - 0x034
+     - ERROR
+     - RW1C
+     - [3:0] EB_ERR per lane, [4] DSK_ERR (sticky)
+   * - 0x038
+     - DSK_DELAY
+     - RO
+     - [4k+3:4k] deskew delay of lane k
+
+CTRL, GAIN, DELAY and WALK are shadow registers: they read back what was
+written, and take effect together, in one core cycle, only when CMD.APPLY is
+written. Reset loads the shadow and the applied registers with the same values.
+The applied LINE_EN also enables lane k in ``u_dsk`` and its delay line.
+
+Access rules
+~~~~~~~~~~~~
+
+* One write and one read are handled at a time, each on its own channel. A write
+  takes effect when both its address and its data have been accepted, in either
+  order; the response follows in a later cycle.
+* An address that is not in the map answers SLVERR on either channel; a write
+  there changes nothing and a read returns 0. Writes to the read-only
+  registers answer OKAY and change nothing.
+* Byte strobes select the bytes written; a strobe of 0 writes nothing.
+* A read and a write to the same register in one cycle: the read returns the
+  value from before the write.
+* ERROR: a clear of a bit and a new error on it in the same cycle leave the bit
+  set.
+* While the ``axi_clk`` domain is in reset, the ready outputs are low and no
+  transfer is accepted. The first cycle after its reset ends accepts a transfer.

@@ -1,0 +1,418 @@
+Greenfinch-CPR specification
+============================
+
+Greenfinch-CPR recovers the carrier phase of one group of four coherent
+subcarriers. Each subcarrier carries 4 GBd dual-polarization 16QAM and is
+delivered as four symbol instants per 1.0 GHz core cycle. Laser phase noise is
+common to the group, so one subcarrier, the master, runs a second-order
+decision-directed phase-locked loop and the other three, the slaves, rotate by
+the master's phase plus a first-order residual of their own.
+
+The block ``cpr_top`` contains four hardened copies of the subcarrier partition
+``cpr_subc`` (``u_sc0`` to ``u_sc3``), four symbol delay lines (``u_dl0`` to
+``u_dl3``, each built from two ``fakeregfile_64x64`` SRAMs), the phase broadcast
+``u_bc``, the deskew coordinator ``u_dsk`` and the AXI4-Lite register file
+``u_regs``.
+
+The figures in this document that are derived (sizes, budgets) name the run that
+gave them. Everything else is a rule that the RTL, the reference model and the
+testbenches follow exactly.
+
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Symbol component (I or Q)
+     - 7-bit two's complement, -64 to 63
+     - ideal 16QAM levels -24, -8, 8, 24 (scale 8)
+   * - Symbol bus
+     - 112 bits, 16 fields of 7 bits
+     - field f = (2t + p)*2 + c holds bits [7f+6:7f]; t is the instant (0 is
+       the earliest), p the polarization (0 X, 1 Y), c the component (0 I, 1 Q)
+   * - Phase accumulator theta, residual r, instant phases theta_t
+     - 24 bits unsigned, wrapping, Q16.8
+     - 2*pi = 2^24; the phase word is bits [23:8] (2*pi = 2^16)
+   * - Frequency f
+     - 20 bits two's complement, Q12.8, saturating
+     - phase-word LSBs per symbol; range +/-2048 LSB per symbol (+/-125 MHz
+       at 4 GBd)
+   * - Phase error e (one rotator)
+     - 10 bits two's complement
+     -
+   * - Error sum E
+     - 13 bits two's complement
+     -
+   * - Table output cos, sin
+     - 8 bits two's complement
+     - amplitude 127
+   * - Walk-off W_k
+     - 8 bits two's complement, symbols
+     -
+   * - Delay D_k
+     - 6 bits, 1 to 63 core cycles
+     -
+
+Arithmetic shifts (``>>>``) round toward minus infinity. ``sext`` is sign
+extension to the width of the destination.
+
+
+Partition datapath
+------------------
+
+The partition ``cpr_subc`` carries one subcarrier. Data enters on the lane
+clock, crosses into ``core_clk`` through the elastic buffer, is deskewed, leaves
+for the top's delay line and returns to the rotators.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The input registers capture ``lane_data``, ``lane_valid`` and ``lane_mark`` on
+every rising edge of ``lane_clk``. The buffer holds ``EB_DEPTH`` words of 114
+bits (data, valid, marker) and is written on every lane cycle, whatever
+``lane_valid`` is, so a valid gap is stored as words with valid low.
+
+Both pointers count modulo 2 * ``EB_DEPTH``. The write pointer is kept in the
+lane domain as a binary count and as a Gray code from the cyclic sequence below,
+and only the Gray code crosses, through two flip-flops clocked by ``core_clk``.
+The read pointer crosses back to the lane domain in the same way; the lane side
+uses it only for status. The exported pointers hold or step by one code per
+cycle and never jump (second review case S2).
+
+The cyclic Gray sequence of 2N codes (N = ``EB_DEPTH``, M the next power of two
+at or above 2N) is the reflected Gray code of the integers M/2 - N to
+M/2 + N - 1: code(i) = g(i + M/2 - N), g(x) = x ^ (x >> 1). Each pair of
+neighbours, including the wrap from the last code to the first, differs in one
+bit. The generator in the model checks this for 8, 10 and 12 and fails for a
+plain binary-to-Gray count that wraps at a non-power-of-two.
+
+The core side computes the synchronized fill F = (W_s - R) mod 2N, where W_s is
+the synchronized write pointer converted back to binary and R the read pointer.
+
+.. list-table:: Read-side states
+   :header-rows: 1
+
+   * - State
+     - Read pointer
+     - Output valid
+     - Leaves when
+   * - PRIME (after reset, and after an error)
+     - held
+     - 0
+     - F = ``EB_DEPTH``/2 - 2; goes to RUN in the next cycle
+   * - RUN
+     - +1 every core cycle
+     - the stored valid bit
+     - F < 1 or F > ``EB_DEPTH`` - 4: sticky error pulse ``sts_eb_err``, back
+       to PRIME
+
+The synchronized pointer is two or three writes old, so a synchronized fill of
+``EB_DEPTH``/2 - 2 is a true fill of about ``EB_DEPTH``/2: the buffer is
+centred. Holding the read pointer is the only re-prime: whatever the fill, it
+reaches the priming value within 2 * ``EB_DEPTH`` cycles without a pointer jump.
+A word is read at least three lane cycles after it was written, and the read
+path is bounded to one core period.
+
+.. list-table:: Occupancy budget in pointer terms (true fill = F + lag)
+   :header-rows: 1
+
+   * - ``EB_DEPTH``
+     - priming F
+     - true fill at prime
+     - RUN window of F
+     - true fill limits
+   * - 8
+     - 2
+     - 4 or 5
+     - 1 to 4
+     - 3 to 7
+   * - 10
+     - 3
+     - 5 or 6
+     - 1 to 6
+     - 3 to 9
+   * - 12
+     - 4
+     - 6 or 7
+     - 1 to 8
+     - 3 to 11
+
+The lag (synchronizer plus sampling phase) is two or three writes and moves by
+one as the lane phase wanders over a cycle, which the window absorbs.
+
+Deskew
+~~~~~~
+
+Deskew is not done with the buffer's pointers. Behind the buffer each partition
+has a core-clock delay of 0 to ``EB_DEPTH`` - 2 words (a circular store of
+``EB_DEPTH`` - 1 words of 113 bits, written every cycle). The marker is taken at
+the buffer's read output: a read word with valid and marker high gives a
+one-cycle pulse on ``dsk_mark``. ``u_dsk`` returns the delay on ``dsk_adj``
+(4 bits) with a one-cycle ``dsk_apply``; the partition selects the new tap from
+the next cycle. A change of delay by d repeats or drops d words on that lane.
+This gives every lane a range of -(``EB_DEPTH``/2 - 1) to +(``EB_DEPTH``/2 - 1)
+cycles about the midpoint, with the buffer itself centred (second review case S1).
+
+``u_dsk`` works in rounds.
+
+* Armed: the first cycle with a marker pulse from any enabled lane opens a round
+  at count 0 and stamps the lanes that pulsed.
+* Open: the count rises by one a cycle, and each enabled lane is stamped with
+  the count at its first pulse in the round. When every enabled lane has a
+  stamp, the round closes: the delay of lane k is (largest stamp) - (stamp k),
+  ``dsk_apply`` pulses with ``dsk_adj``, status DONE is set, and the round is
+  armed again.
+* When the count exceeds ``EB_DEPTH`` - 2 with a lane unstamped (a spread too
+  large or a missing marker), the sticky error DSK_ERR is set, no delay is
+  changed, and the round is armed again.
+* CMD.REALIGN drops an open round, clears DONE and arms a new one. The current
+  delays are kept until the next round closes.
+
+Markers are rechecked on every later round, so a lane that slips is realigned
+at its next marker.
+
+Delay-line interface
+~~~~~~~~~~~~~~~~~~~~
+
+The deskew output is registered onto ``dl_wdata`` and ``dl_wvalid``. The word on
+``dl_wdata`` in core cycle n returns on ``dl_rdata`` in cycle n + D_k + 3 (the
+top's write register, the SRAM write and read, and the top's read register),
+with ``dl_rvalid`` forced low by the fill counter (see Top). ``dl_rdata`` goes
+straight into the rotator input registers (stage c0).
+
+Rotators, slicers and phase detectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rotator j = 2t + p handles instant t of polarization p. With (x_I, x_Q) the
+input field pair and (c, s) the table outputs for instant t::
+
+   acc_I = x_I*c + x_Q*s
+   acc_Q = x_Q*c - x_I*s
+   y     = sat7((acc + 64) >>> 7)          sat7 clips to -64..63
+
+The slicer decides each component by the thresholds -16, 0, 16 into
+d in {-3, -1, 1, 3}: v < -16 gives -3, v < 0 gives -1, v < 16 gives 1, else 3.
+The phase detector gives e = y_Q*d_I - y_I*d_Q (10 bits). The error sum is
+E = sum of the eight e when the block is valid, else 0.
+
+Loop
+~~~~
+
+Gains are right shifts: ``cfg_kp``, ``cfg_ki``, ``cfg_kr`` (0 to 15).
+
+::
+
+   P      = (sext(E) << 8) >>> kp                         24 bits
+   f_next = sat20(f + (sext(E) >>> ki))                   master only
+   r_next = r + ((sext(E) << 8) >>> kr)   (mod 2^24)      slave only
+
+The table index of a phase phi is p = (((phi >> 14) + 1) >> 1) mod 512, and
+cos = round(127*cos(2*pi*p/512)), sin = round(127*sin(2*pi*p/512)). The values
+are listed in the generated package ``cpr_trig_pkg``.
+
+Pipeline and loop latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block enters the rotator input registers in cycle n. Its stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Registers
+   * - c0
+     - n
+     - symbol, valid, per-rotator cos and sin
+   * - c1
+     - n+1
+     - four products per rotator
+   * - c2
+     - n+2
+     - rotated symbol; drives ``out_data``, ``out_valid``
+   * - c3
+     - n+3
+     - eight phase errors, valid
+   * - c4
+     - n+4
+     - error sum E
+   * - c5
+     - n+5
+     - P, f (master), r (slave); the broadcast input registers ``bci_*``
+   * - c6
+     - n+6
+     - theta, the frequency used fu, theta_t for t = 0..3
+   * - c7
+     - n+7
+     - cos and sin of the four instants
+   * - c8
+     - n+8
+     - one copy of cos and sin per rotator
+   * - c0
+     - n+9
+     - the first block rotated with a phase that uses block n's decisions
+
+The loop latency L is 9 cycles (limit 10).
+
+Update of the c5 and c6 registers in each cycle, with E from c4:
+
+Master (``master_q`` = 1)::
+
+   P      <= (sext(E) << 8) >>> kp
+   f      <= f_next
+   theta' =  theta + 4*f + P            (f, P: current c5 values)
+   theta  <= theta'
+   theta_t[t] <= theta' + t*f
+   fu     <= f
+
+Slave (``master_q`` = 0)::
+
+   r      <= r_next
+   theta' =  (bci_phase << 8) + r       (current c5 values)
+   theta  <= theta'
+   theta_t[t] <= theta' + t*bci_freq
+   fu     <= bci_freq
+
+``f`` and ``P`` are held in slave mode (their registers sit behind the
+master-only clock gate, enabled in master mode, in reset and on a load).
+
+Broadcast outputs: ``bco_phase`` is bits [23:8] of theta_t[0] and ``bco_freq``
+is fu, both of the block now at c0 (delayed three cycles from c6). Every
+partition drives them, master or slave.
+
+Master-select change and phase continuity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bci_load`` with ``bci_adj`` arrives with the first broadcast word selected
+under a newly applied configuration (see Top). In that cycle, in place of the
+update above::
+
+   phi     = theta + 4*fu + (bci_adj << 8)
+   master_q <= cfg_master
+   theta   <= phi
+   if cfg_master:  f <= bci_freq,  r <= 0,           theta_t[t] <= phi + t*bci_freq,  fu <= bci_freq
+   else:           r <= phi - (bci_phase << 8),      theta_t[t] <= phi + t*bci_freq,  fu <= bci_freq
+
+Every partition, new master included, so continues from the phase that it was
+applying, moved by its own delay change, and the residual of the new master is
+carried into the others' residuals, not dropped (second review cases S3 and S4). In reset ``master_q`` follows ``cfg_master`` and theta, f, r, P, fu and
+theta_t are zero.
+
+Status
+~~~~~~
+
+* ``sts_eb_err``: one-cycle pulse on each buffer error (core domain).
+* ``sts_eb_run``: the read side is in RUN.
+* ``sts_lock``: a 7-bit counter rises (saturating at 127) on every valid block
+  with abs(E) at most 64 and clears on a valid block above it; lock is the
+  counter at 127.
+
+
+Top
+---
+
+Delay lines
+~~~~~~~~~~~
+
+Delay line k stores the 112 data bits and valid: ``ram_lo`` bits 63:0,
+``ram_hi`` bits 111:64 and valid in its bit 48, the other bits written zero.
+Both SRAMs are written and read every cycle while the line is enabled. The write
+address rises by one every cycle and the read address is the write address less
+D_k. A fill counter (reset flip-flops) is cleared at reset, at line enable and
+at every applied change of D_k, and counts writes; ``dl_rvalid`` is forced low
+until it reaches D_k + 16 (the read latency, and the broadcast's load, with
+margin). Both SRAM clocks come from one clock gate per line, enabled while the
+line is enabled or in reset.
+
+Broadcast
+~~~~~~~~~
+
+``u_bc`` has four register stages (L_bc = 4) from the partitions' ``bco_*`` to
+the partitions' ``bci_*``:
+
+1. select the master's ``bco_phase`` and ``bco_freq`` (register MASTER);
+2. multiply f_m by W_k for each slave;
+3. ``bci_phase_k`` = phase + ((f_m * W_k + 128) >>> 8) mod 2^16;
+   ``bci_freq_k`` = f_m;
+4. a repeater stage, placed toward the far partitions.
+
+The master's own ``bci_*`` is computed the same way (its W is written 0).
+
+From a master block at c0 in cycle n to the slave block at c0 that uses its
+phase is LB = 9 cycles (bco register, four top stages, ``bci`` register, c6,
+c7, c8). The delays therefore are
+
+   D_k = D_m + 9 - floor(W_k / 4)
+
+with D_m the master's own delay (1 is the least) and W_k the walk-off of
+subcarrier k behind the master in symbols. ``bci_phase`` adds f_m * W_k, the
+phase that the carrier frequency offset turns in W_k symbols. The part of W_k
+below one block (W_k mod 4) is left to the slave's residual loop.
+
+On every applied configuration (CMD.APPLY), ``bci_load`` is asserted to every
+partition with the first word selected under it (four cycles after the apply),
+with ``bci_adj_k`` = ((-4 * f_m * (D_k,new - D_k,old)) + 128) >>> 8 (mod 2^16),
+f_m being that word's frequency.
+
+Deskew coordinator
+~~~~~~~~~~~~~~~~~~
+
+See Deskew. ``u_dsk`` takes only enabled lanes.
+
+Register file
+~~~~~~~~~~~~~
+
+AXI4-Lite on ``axi_clk``, 32-bit data, 12-bit address. The register map and the
+access rules are in the interface document (Register map). Configuration is
+written to shadow registers and copied to the core-domain registers in one core
+cycle by CMD.APPLY, so MASTER, every D_k, every W_k, the line enables and the
+gains change together (second review case S4). Status returns through
+``axi_clk`` registers.
+
+
+Clocks, reset and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - everything after the buffer's read side, the SRAMs, ``u_bc``, ``u_dsk``
+   * - ``lane_clk0`` to ``lane_clk3`` (``lane_clk`` in the partition)
+     - 1.0 ns
+     - 10 ns
+     - input capture, buffer write side and storage, write pointer
+   * - ``axi_clk``
+     - 2.0 ns, edges aligned with ``core_clk``
+     - 10 ns
+     - ``u_regs``
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in each domain of each level. Only the synchronizers' flip-flops
+have an asynchronous reset; state elsewhere resets synchronously and pure
+datapath flip-flops have none.
+
+Each domain leaves reset on its own clock, so for a short time one domain runs
+while another is in reset. A lane side in reset writes nothing, so the core
+side stays in PRIME; a core side in reset reads nothing. The AXI port accepts no
+transfer (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` low) while the
+``axi_clk`` domain is in reset.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind a wrapper, SE = ``scan_en``) cover the
+partition's master-only loop registers and each delay line's SRAM clocks. A
+gate whose registers take a reset value is enabled during reset.
+
+Modes: ``func`` with ``scan_en`` = 0 and ``test_mode`` = 0, and ``shift`` with
+both at 1 and all six clock pins at 100 MHz. The partition has 5 scan chains
+(lane 1, core 4) and the top 23 (the partitions' 20, and its own core 2 and axi 1).
