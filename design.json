@@ -24,27 +24,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane_clk0", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane_clk1", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane_clk2", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane_clk3", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "cpr_top_tb",
-    "files": ["tb/cpr_top_tb.sv"],
+    "files": [
+      "tb/cpr_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/cpr_top_tb"],
+    "data": [
+      "tests/cases/cpr_top_tb"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=skew_ends",
+      "+test=cfo_walkoff",
+      "+test=master_change",
+      "+test=dl_start",
+      "+test=marker_faults",
+      "+test=reset_traffic",
+      "+test=axi"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cpr_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "cpr_subc"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/cpr_top.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/Makefile",
+    "sdc": [
+      "constraints/cpr_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

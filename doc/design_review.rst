@@ -186,3 +186,29 @@ Findings during design
        through ``axi_clk`` registers.
      - top ``marker_faults``
      - open
+   * - D3
+     - The load adjustment of -4 f times a lane's own delay step also moves
+       every slave by the master's step, which reaches it through
+       ``bci_phase``: with all D_k raised by 10 at 10 MHz the slaves were 36
+       degrees out (about 9,000 decision errors a lane in the model).
+     - high
+     - A slave's step is taken relative to the new master's (Broadcast, in
+       the specification).
+     - top ``dl_start``, ``master_change`` (model: no error on four seeds)
+     - open
+   * - D4
+     - The hard-decision phase detector has a false lock near 28 degrees; a
+       30 degree phase step settled there in 5 of 6 model runs.
+     - low
+     - Accepted as a property of the detector; the phase-step run uses 15
+       degrees and the specification states the limit.
+     - partition ``phase_step``
+     - open
+   * - D5
+     - At ``EB_DEPTH`` = 8 the buffer runs at F = 3 in a window of 1 to 4,
+       one lane cycle of wander each way.
+     - medium
+     - Accepted: the lane phase is specified to wander within one cycle.
+       A deeper buffer raises the partition further above its cell estimate.
+     - partition ``lane_phase``; top ``skew_ends``
+     - open

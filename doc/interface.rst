@@ -217,7 +217,7 @@ Byte addresses on ``s_axi_*``; every register is 32 bits.
    * - 0x00C
      - GAIN
      - RW
-     - [3:0] KP (1), [7:4] KI (6), [11:8] KR (2)
+     - [3:0] KP (0), [7:4] KI (0), [11:8] KR (2)
    * - 0x010 + 4k
      - DELAY<k>
      - RW

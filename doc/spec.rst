@@ -80,9 +80,10 @@ bits (data, valid, marker) and is written on every lane cycle, whatever
 Both pointers count modulo 2 * ``EB_DEPTH``. The write pointer is kept in the
 lane domain as a binary count and as a Gray code from the cyclic sequence below,
 and only the Gray code crosses, through two flip-flops clocked by ``core_clk``.
-The read pointer crosses back to the lane domain in the same way; the lane side
-uses it only for status. The exported pointers hold or step by one code per
-cycle and never jump (second review case S2).
+It steps by one code every lane cycle and never jumps (second review case S2).
+The read pointer does not cross back: the write side never waits, so the core
+side alone judges overflow and underflow, and a lane-side copy would only
+repeat that check.
 
 The cyclic Gray sequence of 2N codes (N = ``EB_DEPTH``, M the next power of two
 at or above 2N) is the reflected Gray code of the integers M/2 - N to
@@ -203,7 +204,14 @@ E = sum of the eight e when the block is valid, else 0.
 Loop
 ~~~~
 
-Gains are right shifts: ``cfg_kp``, ``cfg_ki``, ``cfg_kr`` (0 to 15).
+Gains are right shifts: ``cfg_kp``, ``cfg_ki``, ``cfg_kr`` (0 to 15). The
+reset values KP = 0, KI = 0 and KR = 2 were chosen on the reference model
+(``model/figures.py``): at 15 kHz combined linewidth and Es/N0 of 24 dB the
+master tracks with 2.3 degrees rms and no decision error, lock is reported
+within 264 blocks, and the master pulls in from +2.0 and -2.25 MHz without a
+cycle slip. A larger offset is loaded as f over ``bci_freq``; f spans
++/-125 MHz. The hard-decision phase detector has a false lock near 28 degrees,
+so a phase step above about 20 degrees is not recovered.
 
 ::
 
@@ -278,7 +286,7 @@ Slave (``master_q`` = 0)::
    theta_t[t] <= theta' + t*bci_freq
    fu     <= bci_freq
 
-``f`` and ``P`` are held in slave mode (their registers sit behind the
+A load updates P as in master mode. ``f`` and ``P`` are held in slave mode (their registers sit behind the
 master-only clock gate, enabled in master mode, in reset and on a load).
 
 Broadcast outputs: ``bco_phase`` is bits [23:8] of theta_t[0] and ``bco_freq``
@@ -356,8 +364,15 @@ below one block (W_k mod 4) is left to the slave's residual loop.
 
 On every applied configuration (CMD.APPLY), ``bci_load`` is asserted to every
 partition with the first word selected under it (four cycles after the apply),
-with ``bci_adj_k`` = ((-4 * f_m * (D_k,new - D_k,old)) + 128) >>> 8 (mod 2^16),
-f_m being that word's frequency.
+with f_m that word's frequency, m the new master, and the delay steps
+s_k = D_k,new - D_k,old::
+
+   bci_adj_m = ((-4 * f_m * s_m) + 128) >>> 8            (mod 2^16)
+   bci_adj_k = ((-4 * f_m * (s_k - s_m)) + 128) >>> 8    (mod 2^16), k a slave
+
+A slave's step is taken relative to the master's, because the master's own
+adjustment reaches the slaves through ``bci_phase`` a few cycles after the load
+word (finding D3 of the design review).
 
 Deskew coordinator
 ~~~~~~~~~~~~~~~~~~

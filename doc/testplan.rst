@@ -71,7 +71,7 @@ Scenarios
        ``FIGURE symbols_per_cycle``; gives the power workload
      -
    * - ``phase_step``
-     - a phase step of 30 degrees; prints ``FIGURE loop_latency_cycles``
+     - a phase step of 15 degrees; prints ``FIGURE loop_latency_cycles``
      -
    * - ``slave_walkoff``
      - slave mode on the broadcast, with walk-off and residual tracking

@@ -1,0 +1,22 @@
+// Clock gate
+//
+// Function: wraps the kit's integrated clock gate; gated_clk runs while
+//   enable or scan_en is high.
+// Latency: none; the enable is sampled while clk is low.
+// Clock domain: clk.
+
+module cpr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .CLK  (clk)
+  );
+
+endmodule

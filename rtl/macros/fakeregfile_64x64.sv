@@ -1,0 +1,37 @@
+// fakeregfile_64x64 simulation model
+//
+// Function: simulation model of the kit's two-port 64x64 register-file SRAM,
+//   one write port with a bit mask and one read port, pins as in the macro's
+//   LEF and Liberty. Synthesis and the flow treat the macro as a black box.
+// Latency: rdata_out holds the word at raddr_in one rclk edge after ren_in.
+// Clock domain: wclk (write port), rclk (read port).
+
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [64];
+
+  // Masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Registered read
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
