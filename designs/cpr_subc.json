@@ -44,7 +44,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phase_step",
+      "+test=slave_walkoff",
+      "+test=cfo",
+      "+test=lane_phase",
+      "+test=deskew_range",
+      "+test=valid_gap",
+      "+test=reset_traffic",
+      "+test=master_load"
     ]
   },
   "spec": "doc/spec.rst",

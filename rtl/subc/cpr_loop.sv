@@ -59,6 +59,9 @@ module cpr_loop (
   logic [15:0] bci_adj_q;
   logic        bci_load_q;
   logic        cfg_master_q;
+  logic [3:0]  cfg_kp_q;
+  logic [3:0]  cfg_ki_q;
+  logic [3:0]  cfg_kr_q;
 
   // Loop state (c5)
   logic [23:0] p_q;
@@ -109,12 +112,15 @@ module cpr_loop (
   logic [19:0] bco_freq_c7_q;
   logic [19:0] bco_freq_c8_q;
 
-  // Register the broadcast pins and the mode
+  // Register the broadcast and configuration pins
   always_ff @(posedge clk) begin
     bci_phase_q  <= bci_phase;
     bci_freq_q   <= bci_freq;
     bci_adj_q    <= bci_adj;
     cfg_master_q <= cfg_master;
+    cfg_kp_q     <= cfg_kp;
+    cfg_ki_q     <= cfg_ki;
+    cfg_kr_q     <= cfg_kr;
   end
 
   always_ff @(posedge clk) begin
@@ -127,10 +133,10 @@ module cpr_loop (
 
   // Scale the error sum by the gains
   assign error_scaled = {{3{error_sum[12]}}, error_sum, 8'd0};
-  assign p_next       = $signed(error_scaled) >>> cfg_kp;
-  assign r_step       = $signed(error_scaled) >>> cfg_kr;
+  assign p_next       = $signed(error_scaled) >>> cfg_kp_q;
+  assign r_step       = $signed(error_scaled) >>> cfg_kr_q;
   assign r_next       = r_q + r_step;
-  assign f_step       = $signed({{7{error_sum[12]}}, error_sum}) >>> cfg_ki;
+  assign f_step       = $signed({{7{error_sum[12]}}, error_sum}) >>> cfg_ki_q;
   assign f_sum        = {f_q[19], f_q} + {f_step[19], f_step};
 
   // Saturate f where the sum leaves 20 bits

@@ -1,0 +1,47 @@
+# Greenfinch-CPR
+#
+#   make test        the CI suite (.ci/run calls it)
+#   make vectors     regenerate the bench vectors and the table package from the model
+#   make flow        both levels through placement (make -C flow for single stages)
+#   make signoff     both levels through the sign-off command (hours; not in CI)
+
+SIGNOFF ?= signoff
+CI_OUT  := build/ci
+export TMPDIR := /tmp
+
+# Checks for each level in CI
+# The function checks need only the sources; the early checks read the
+# partition's placed database and the top's synthesized netlist.
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test test-model test-function test-flow test-early vectors flow signoff
+
+test: test-model test-function test-flow test-early
+
+test-model:
+	python3 model/gray_check.py
+	! python3 model/gray_check.py --plain 10 > $(CI_OUT)/gray_plain.log 2>&1 || (echo "gray check missed the plain count" && false)
+
+test-function:
+	@mkdir -p $(CI_OUT)
+	$(SIGNOFF) run signoff/cpr_subc.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/subc_function
+	$(SIGNOFF) run signoff/cpr_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_function
+
+test-flow:
+	$(MAKE) -C flow subc-ci
+
+test-early:
+	$(MAKE) -C flow subc-early
+	$(MAKE) -C flow top-early
+
+vectors:
+	python3 model/gen_trig_pkg.py
+	python3 model/gen_vectors.py
+
+flow:
+	$(MAKE) -C flow subc top
+
+signoff:
+	$(MAKE) -C flow subc top
+	$(SIGNOFF) run signoff/cpr_subc.toml --out build/signoff/cpr_subc
+	$(SIGNOFF) run signoff/cpr_top.toml --out build/signoff/cpr_top

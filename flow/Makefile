@@ -1,0 +1,23 @@
+# Greenfinch-CPR flow
+#
+#   make -C flow subc            partition cpr_subc through placement and views
+#   make -C flow subc-ci         partition through global placement, with checks
+#   make -C flow subc-early      signoff --early on the placed partition
+#   make -C flow subc-depths     synthesis at every EB_DEPTH, cell counts side by side
+#   make -C flow help            every target
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT     := $(abspath $(FLOW_DIR)/..)
+BUILD    := $(ROOT)/build
+export FLOW_DIR ROOT
+
+.DEFAULT_GOAL := subc
+
+include $(FLOW_DIR)/common.mk
+include $(FLOW_DIR)/subc.mk
+
+.PHONY: help
+help:
+	@sed -n 's/^#   //p' $(FLOW_DIR)/Makefile $(FLOW_DIR)/subc.mk $(wildcard $(FLOW_DIR)/top.mk)
+
+-include $(FLOW_DIR)/top.mk

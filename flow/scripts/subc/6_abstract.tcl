@@ -1,0 +1,14 @@
+# Abstract view of cpr_subc for the top
+#
+# Inputs:     OUT_DIR/5_2_place.odb
+# Outputs:    OUT_DIR/views/cpr_subc.lef
+# Checkpoint: none (view only)
+
+source $::env(FLOW_DIR)/scripts/common/load.tcl
+
+read_db [stage_path 5_2_place.odb]
+file mkdir [stage_path views]
+
+# Every layer that the block uses is blocked whole over the block, so the top
+# routes over it on M7 only
+write_abstract_lef -bloat_occupied_layers [stage_path views/$::env(DESIGN_TOP).lef]

@@ -1,0 +1,217 @@
+# Scan of cpr_top
+#
+# Inputs:     OUT_DIR/3_pdn.odb
+# Outputs:    OUT_DIR/4_scan.odb, REPORT_DIR/4_scan_chains.txt,
+#             OUT_DIR/4_scan_chains.tcl (flop order of each chain)
+# Checkpoint: 4_scan.odb (the top's own flops on scan twins, stitched into
+#             chains 20 and 21 (core_clk) and 22 (axi_clk); cells at a rough
+#             placement)
+#
+# The swap and the stitch follow the partition's stage 4 (flow/scripts/subc/
+# 4_scan.tcl), whose settings are its own: chains 0 to 4, lane and core.
+
+source $::env(FLOW_DIR)/scripts/top/top_common.tcl
+
+read_db [stage_path 3_pdn.odb]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Settings
+# Top chains by scan bit: 20 and 21 on core_clk, 22 on axi_clk.
+set chain_domains {20 core_clk 21 core_clk 22 axi_clk}
+set first_stage_pattern {*sync.meta_q*}
+set rough_density 0.60
+
+# Swap each flop for its scan twin
+# Only QN on both, so D, CLK and QN carry over; SE goes to scan_en.
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no net scan_en"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} continue
+  set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    error "no scan twin for [$master getName]"
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  [$scan findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+# Flops that stay plain: the reset synchronizers' asynchronous-reset flops
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] || [string match ASYNC* $master]} {
+    lappend plain "[$inst getName] ($master)"
+  }
+}
+global_connect
+
+# Clock domain of a flop: back through clock gates to a clock port
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {core_clk axi_clk}} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  error "[$inst getName]: clock reaches neither core_clk nor axi_clk"
+}
+
+# Rough placement, for the chain order
+global_placement -density $rough_density
+
+# Scan flops by domain, with their places
+set flops {core_clk {} axi_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  dict lappend flops [clock_domain $inst] [list $inst $x $y]
+}
+
+# Order a chain in a U from the south edge: up the west half of its flops in
+# bands, down the east half, so that both ends lie near the scan ports
+proc u_order {flops band} {
+  if {![llength $flops]} {
+    return {}
+  }
+  set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    if {$x < $middle} {
+      set row [expr {$y / $band}]
+      set side 0
+    } else {
+      set row [expr {-($y / $band)}]
+      set side 1
+    }
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $side $row $along $inst]
+  }
+  set sorted [lsort -integer -index 2 $keyed]
+  set sorted [lsort -integer -index 1 $sorted]
+  set sorted [lsort -integer -index 0 $sorted]
+  return [lmap item $sorted {lindex $item 3}]
+}
+
+# Split a domain into balanced vertical stripes, one chain each
+proc stripes {flops count} {
+  set sorted [lsort -integer -index 1 $flops]
+  set total [llength $sorted]
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set from [expr {$i * $total / $count}]
+    set to [expr {($i + 1) * $total / $count - 1}]
+    lappend groups [lrange $sorted $from $to]
+  }
+  return $groups
+}
+
+set band [dbu 5.0]
+set groups {}
+foreach domain [dict keys $flops] {
+  set count [llength [lsearch -all [dict values $chain_domains] $domain]]
+  dict set groups $domain [stripes [dict get $flops $domain] $count]
+}
+
+# Stitch
+# A chain must not end on a synchronizer's first stage: such a last flop
+# trades places with the one before it.
+set lines [list "Scan chains, $::env(DESIGN_TOP) (its own flops; partitions' chains 0 to 19 inside them)" ""]
+lappend lines [format "%-6s %-9s %7s %10s  %-40s %s" chain clock flops "wire um" first last]
+set order_file [open [stage_path 4_scan_chains.tcl] w]
+puts $order_file "# generated by flow/scripts/top/4_scan.tcl, do not edit"
+dict for {index domain} $chain_domains {
+  set group [lindex [dict get $groups $domain] 0]
+  dict set groups $domain [lrange [dict get $groups $domain] 1 end]
+  set insts [u_order $group $band]
+  if {![llength $insts]} {
+    error "chain $index ($domain) is empty"
+  }
+  if {[string match $first_stage_pattern [[lindex $insts end] getName]]} {
+    set insts [linsert [lrange $insts 0 end-2] end [lindex $insts end] [lindex $insts end-1]]
+  }
+
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set previous [$in_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_port connect $previous
+  }
+  set wire 0
+  set last_place {}
+  foreach inst $insts {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_$index\_[$inst getName]"]
+      $output connect $previous
+    }
+    set place [$inst getLocation]
+    if {[llength $last_place]} {
+      set wire [expr {$wire + abs([lindex $place 0] - [lindex $last_place 0]) \
+        + abs([lindex $place 1] - [lindex $last_place 1])}]
+    }
+    set last_place $place
+  }
+
+  # Take scan_out off its tie
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tied
+  }
+
+  puts $order_file "set scan_chain($index) {[lmap inst $insts {$inst getName}]}"
+  lappend lines [format "%-6d %-9s %7d %10.1f  %-40s %s" $index $domain [llength $insts] \
+    [um $wire] [[lindex $insts 0] getName] [[lindex $insts end] getName]]
+}
+close $order_file
+
+lappend lines "" "flops swapped for scan twins: $swapped" \
+  "flops left out of the chains: [llength $plain]"
+foreach entry $plain {
+  lappend lines "  $entry"
+}
+write_report 4_scan_chains.txt [join $lines "\n"]
+
+# Supplies only: cells are not yet legal
+set problems [check_supplies 0]
+if {[llength $problems]} {
+  error "scan: [join $problems {; }]"
+}
+write_db [stage_path 4_scan.odb]
