@@ -1,0 +1,4 @@
+run,date,commit,level,command,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+m1-subc-depths,2026-12-22,66ab534,cpr_subc,make -C flow subc-depths,synthesis,,,,,,,logic cells 27878/29819/32454 at EB_DEPTH 8/10/12 before the gain pins were registered
+m1-subc-place,2026-12-22,7e46819,cpr_subc,make -C flow subc,placement,117.8 core / 116.1 lane,0,ideal clocks,,,4389.4 cells of 7710.1 core (die 105.624 x 76.680),EB_DEPTH 8; 28510 logic and 33711 all cells at synthesis; 32242 placed; SLVT 17.7%
+m1-top-place,2026-12-22,7e46819,cpr_top,make -C flow top,placement,106.3 core / 184.0 axi / 139.4 lane,0,28.7 core / 8.5 axi before the tree,,,2229.8 cells of 16118.8 free (die 259.2 x 259.2; L 50388.5),10144 logic and 14373 all cells placed; SLVT 19.9%; floorplan check 0 failures
