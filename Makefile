@@ -12,13 +12,14 @@ export TMPDIR := /tmp
 # Checks for each level in CI
 # The function checks need only the sources; the early checks read the
 # partition's placed database and the top's synthesized netlist.
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-model test-function test-flow test-early vectors flow signoff
 
 test: test-model test-function test-flow test-early
 
 test-model:
+	@mkdir -p $(CI_OUT)
 	python3 model/gray_check.py
 	! python3 model/gray_check.py --plain 10 > $(CI_OUT)/gray_plain.log 2>&1 || (echo "gray check missed the plain count" && false)
 
@@ -29,9 +30,11 @@ test-function:
 
 test-flow:
 	$(MAKE) -C flow subc-ci
+	$(MAKE) -C flow subc-ci-bad
+	$(MAKE) -C flow top-fp-bad
 
 test-early:
-	$(MAKE) -C flow subc-early
+	$(MAKE) -C flow subc-ci-early
 	$(MAKE) -C flow top-early
 
 vectors:

@@ -431,3 +431,21 @@ gate whose registers take a reset value is enabled during reset.
 Modes: ``func`` with ``scan_en`` = 0 and ``test_mode`` = 0, and ``shift`` with
 both at 1 and all six clock pins at 100 MHz. The partition has 5 scan chains
 (lane 1, core 4) and the top 23 (the partitions' 20, and its own core 2 and axi 1).
+
+
+Power and IR drop
+-----------------
+
+The static drop limit of 3% of the supply on each rail is shared between the
+levels: 1.0% inside the partition, from its M6 supply pins, and 2.0% in the
+top's grid, from the bumps to the partitions' pins and the top's own cells. An
+own script adds the two figures on the routed design. Each SRAM counts
+1.5 mW with both ports active; the top's runs read a copy of the SRAM's
+Liberty without its power groups, so that the kit's 5.4 mW is not counted
+too.
+
+The top's IR run must draw the partitions' current (second review case S5). A
+partition's abstract and timing model carry no power, so the top's run takes
+each partition's measured workload power as a macro power, drawn at its M6
+supply pins, and the run's total power is checked against the flat total of
+the top's cells, the SRAMs and the four partitions.

@@ -135,3 +135,21 @@ and 12. A plain binary-to-Gray count that wraps at 2N = 20 (depth 10) is given
 to the same check and is seen to fail, since its wrap changes three bits. The
 RTL also carries an assertion that each exported pointer code changes in at
 most one bit per cycle.
+
+Physical checks that wait for the routed design
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Review item
+   * - top IR run with partition power
+     - the top's drop with each partition's workload power at its M6 pins;
+       the run's total equals the flat total
+     - R9, S5
+   * - flat clock script
+     - insertion and skew of every clock on flat timing, top sinks balanced
+       to the partitions' flops
+     - R7
