@@ -29,21 +29,21 @@ Plan review, first round
      - f is per symbol everywhere; theta advances by 4f + P a cycle
        (Loop, in the specification).
      - partition ``cfo``; top ``cfo_walkoff``
-     - open
+     - closed: ``cfo``, ``cfo_walkoff`` at eba0a9c
    * - R2
      - Deskew by holding reads from half-full overflows: lanes at -3 and +3
        need 12 entries of 8.
      - high
      - Deskew moved behind the buffer (see S1).
      - partition ``deskew_range``, ``lane_phase``; top ``skew_ends``
-     - open
+     - closed: ``deskew_range``, ``lane_phase``, ``skew_ends`` at eba0a9c
    * - R3
      - A reflected Gray count over a non-power-of-two range wraps in several
        bits; odd depths have no cyclic one-bit code.
      - high
      - Even depths; the centred sequence of 2N codes.
      - ``model/gray_check.py`` (fails on a plain count of 20); RTL assertion
-     - open
+     - closed: ``make test`` at eba0a9c (check passes on 8, 10, 12; fails on the plain count)
    * - R4
      - Loop state without reset locks on another quadrant or stays unknown in
        four-state simulation; the slave's integrator gets no clock in reset.
@@ -52,13 +52,13 @@ Plan review, first round
        reset; continuity load on a master change.
      - gate-level simulation; partition ``master_load``; top
        ``master_change``
-     - open
+     - open: ``master_load``, ``master_change`` pass at eba0a9c; gate-level simulation not run yet
    * - R5
      - After reset, enable or a D_k increase the line reads unwritten words.
      - high
      - Fill counter masks ``dl_rvalid`` until D_k + 16 writes.
      - top ``dl_start``
-     - open
+     - closed: ``dl_start`` at eba0a9c
    * - R6
      - A missing marker held three lanes; a realign aligned on the wrong
        marker; a valid gap returned stale words.
@@ -67,7 +67,7 @@ Plan review, first round
        spread limit and re-arm; realign drops the open round.
      - partition ``valid_gap``, ``reset_traffic``; top ``marker_faults``,
        ``reset_traffic``
-     - open
+     - closed: ``valid_gap``, ``reset_traffic``, ``marker_faults`` at eba0a9c
    * - R7
      - Top sinks balanced to the partitions' clock pins gave 250 ps of flat
        skew; one gate drove four SRAM clock pins.
@@ -82,7 +82,7 @@ Plan review, first round
      - Delay-line pins on the partition's east edge; SRAM columns in the
        spine and in c2; S from S = 3h + b + n and S/2 = w + Wp + Sp.
      - floorplan report script; top global route
-     - open
+     - open: floorplan check clean in m1-top-place; top global route not run yet
    * - R9
      - A 3% drop at each level adds up; the SRAM Liberty counts 5.4 mW where
        1.5 mW is specified.
@@ -120,7 +120,7 @@ Plan review, second round
        ``EB_DEPTH``/2 - 2); deskew is a core-clock delay of 0 to
        ``EB_DEPTH`` - 2 words behind it.
      - partition ``deskew_range``; top ``skew_ends``
-     - open
+     - closed: ``deskew_range``, ``skew_ends`` at eba0a9c
    * - S2
      - A deskew jump of the read pointer changes several Gray bits at once, so
        the lane side can sample a wrong pointer and re-prime.
@@ -128,7 +128,7 @@ Plan review, second round
      - The exported pointers only hold or step by one; re-priming holds the
        read pointer instead of jumping it.
      - RTL assertion on every exported pointer; top ``skew_ends``
-     - open
+     - closed: assertion held in every bench run at eba0a9c
    * - S3
      - A new master that loads the broadcast phase drops its own residual and
        can settle a quadrant away.
@@ -136,7 +136,7 @@ Plan review, second round
      - Continuity load: every partition keeps the phase it was applying; the
        new master's residual passes into the others' residuals.
      - partition ``master_load``; top ``master_change``
-     - open
+     - closed: ``master_load``, ``master_change`` at eba0a9c
    * - S4
      - After a master change the delays are wrong, since the master runs ahead
        of its slaves; rewriting D_k alone jumps the data against the loaded
@@ -146,7 +146,7 @@ Plan review, second round
        (CMD.APPLY); each partition's load adds -4 f times its delay change;
        the fill counter holds valid low while the lines refill.
      - top ``master_change``
-     - open
+     - closed: ``master_change`` at eba0a9c
    * - S5
      - The top's IR run draws no current for the partitions, whose abstract
        and timing model carry no power.
@@ -177,7 +177,7 @@ Findings during design
      - Toggle in the ``axi_clk`` domain, edge detect in the ``core_clk``
        domain: one core-cycle pulse.
      - top ``axi``, ``master_change``
-     - open
+     - closed: ``axi``, ``master_change`` at eba0a9c
    * - D2
      - A one-cycle core error pulse can fall between two ``axi_clk`` edges
        and be lost.
@@ -185,7 +185,7 @@ Findings during design
      - Sticky error bits are kept in the ``core_clk`` domain and read
        through ``axi_clk`` registers.
      - top ``marker_faults``
-     - open
+     - closed: ``marker_faults`` at eba0a9c
    * - D3
      - The load adjustment of -4 f times a lane's own delay step also moves
        every slave by the master's step, which reaches it through
@@ -195,7 +195,7 @@ Findings during design
      - A slave's step is taken relative to the new master's (Broadcast, in
        the specification).
      - top ``dl_start``, ``master_change`` (model: no error on four seeds)
-     - open
+     - closed: ``dl_start``, ``master_change`` at eba0a9c
    * - D4
      - The hard-decision phase detector has a false lock near 28 degrees; a
        30 degree phase step settled there in 5 of 6 model runs.
@@ -203,7 +203,7 @@ Findings during design
      - Accepted as a property of the detector; the phase-step run uses 15
        degrees and the specification states the limit.
      - partition ``phase_step``
-     - open
+     - closed: ``phase_step`` at eba0a9c
    * - D5
      - At ``EB_DEPTH`` = 8 the buffer runs at F = 3 in a window of 1 to 4,
        one lane cycle of wander each way.
@@ -211,4 +211,4 @@ Findings during design
      - Accepted: the lane phase is specified to wander within one cycle.
        A deeper buffer raises the partition further above its cell estimate.
      - partition ``lane_phase``; top ``skew_ends``
-     - open
+     - closed: ``lane_phase``, ``skew_ends`` at eba0a9c

@@ -9,9 +9,7 @@
 // Clock domain: core_clk, axi_clk (u_regs), lane_clk0 to lane_clk3 (inside the
 //   partitions only).
 
-module cpr_top #(
-  parameter int unsigned EbDepth = 8
-) (
+module cpr_top (
   input  logic         core_clk,
   input  logic         axi_clk,
   input  logic         lane_clk0,
@@ -65,6 +63,9 @@ module cpr_top #(
   input  logic [22:0]  scan_in,
   output logic [22:0]  scan_out
 );
+
+  // Hardened partitions are built at their default depth, never overridden
+  localparam int unsigned EbDepth = 8;
 
   logic                core_rst_n;
   logic                axi_rst_n;
@@ -131,9 +132,7 @@ module cpr_top #(
   assign lane_mark  = {lane3_mark, lane2_mark, lane1_mark, lane0_mark};
 
   // Partitions
-  cpr_subc #(
-    .EbDepth (EbDepth)
-  ) u_sc0 (
+  cpr_subc u_sc0 (
     .core_clk   (core_clk),
     .lane_clk   (lane_clk[0]),
     .rst_n      (rst_n),
@@ -168,9 +167,7 @@ module cpr_top #(
     .scan_out   (scan_out[4:0])
   );
 
-  cpr_subc #(
-    .EbDepth (EbDepth)
-  ) u_sc1 (
+  cpr_subc u_sc1 (
     .core_clk   (core_clk),
     .lane_clk   (lane_clk[1]),
     .rst_n      (rst_n),
@@ -205,9 +202,7 @@ module cpr_top #(
     .scan_out   (scan_out[9:5])
   );
 
-  cpr_subc #(
-    .EbDepth (EbDepth)
-  ) u_sc2 (
+  cpr_subc u_sc2 (
     .core_clk   (core_clk),
     .lane_clk   (lane_clk[2]),
     .rst_n      (rst_n),
@@ -242,9 +237,7 @@ module cpr_top #(
     .scan_out   (scan_out[14:10])
   );
 
-  cpr_subc #(
-    .EbDepth (EbDepth)
-  ) u_sc3 (
+  cpr_subc u_sc3 (
     .core_clk   (core_clk),
     .lane_clk   (lane_clk[3]),
     .rst_n      (rst_n),
