@@ -21,8 +21,8 @@ module cpr_trig (
 
   // Look up (c7)
   always_ff @(posedge clk) begin
-    table_cos <= COS_TAB[index];
-    table_sin <= SIN_TAB[index];
+    table_cos <= cos_entry(index);
+    table_sin <= sin_entry(index);
   end
 
 endmodule
