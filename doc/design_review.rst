@@ -52,7 +52,7 @@ Plan review, first round
        reset; continuity load on a master change.
      - gate-level simulation; partition ``master_load``; top
        ``master_change``
-     - open: ``master_load``, ``master_change`` pass at eba0a9c; partition gate-level simulation passes (``signoff run --only gatesim`` on m1-subc-place, 18 of 18); the top's not run yet
+     - closed: ``master_load``, ``master_change`` pass at eba0a9c; gate-level simulation passes at both levels, synthesized and placed netlists, random and all-ones initial states (``signoff run --only gatesim``: partition 18 of 18 on m1-subc-place, top 16 of 16 on m2-top-place)
    * - R5
      - After reset, enable or a D_k increase the line reads unwritten words.
      - high

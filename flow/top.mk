@@ -11,6 +11,7 @@
 #   make -C flow top-fp-check    floorplan check on the placed database
 #   make -C flow top-fp-bad      floorplan check on its committed bad case (must fail)
 #   make -C flow top-early       signoff --early on TOP_EARLY_INPUT (default: synthesized netlist)
+#   make -C flow top-gatesim-place  signoff gate-level simulation of the synthesized and placed netlists
 #   make -C flow top-times       wall time of each stage
 #   make -C flow top-clean       remove build/top
 
@@ -91,7 +92,7 @@ TOP_OWN_VIEWS := $(SRAM_LIB) $(if $(SUBC_REAL),,$(SUBC_LEF) $(SUBC_LIBS))
 TOP_TCL    := $(TOP_SCRIPTS)/top_common.tcl $(FLOW_DIR)/scripts/common/cell_count.tcl
 
 .PHONY: top top-synth top-views top-floorplan top-pdn top-scan top-place \
-  top-reports top-fp-check top-fp-bad top-early top-times top-clean
+  top-reports top-fp-check top-fp-bad top-early top-gatesim-place top-times top-clean
 
 top: $(TOP_PLACE) $(TOP_REPORT) $(TOP_IMAGE) top-fp-check
 top-synth: $(TOP_SYNTH)
@@ -199,6 +200,17 @@ top-early: $(TOP_EARLY_INPUT) $(TOP_OWN_VIEWS)
 	cd $(ROOT) && $(SIGNOFF) run $(TOP_TOML) -j $(TOP_THREADS) \
 	  -D subc_views=$(patsubst $(ROOT)/%,%,$(TOP_SUBC_DIR)) \
 	  --early $(TOP_EARLY_INPUT) --out $(TOP_DIR)/so_early_$(basename $(notdir $(TOP_EARLY_INPUT)))
+
+# Gate-level simulation of the placed top
+# A run-time copy of the configuration names the placed database, since the
+# committed one names the routed layout.
+top-gatesim-place: $(TOP_PLACE) $(TOP_OWN_VIEWS)
+	@mkdir -p $(TOP_DIR)/so_gatesim_place
+	sed -e 's#^odb = .*#odb = "$(patsubst $(ROOT)/%,%,$(TOP_PLACE))"#' -e '/^gds = /d' \
+	  $(TOP_TOML) > $(TOP_DIR)/cpr_top_place.toml
+	cd $(ROOT) && $(SIGNOFF) run $(patsubst $(ROOT)/%,%,$(TOP_DIR))/cpr_top_place.toml -j $(TOP_THREADS) \
+	  -D subc_views=$(patsubst $(ROOT)/%,%,$(TOP_SUBC_DIR)) \
+	  --only gatesim --out $(TOP_DIR)/so_gatesim_place
 
 top-times:
 	@cat $(TOP_LOGS)/*.time 2>/dev/null | sort
