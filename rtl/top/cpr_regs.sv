@@ -207,7 +207,9 @@ module cpr_regs (
 
   // Write response
   always_ff @(posedge axi_clk) begin
-    if (write_go) begin
+    if (!axi_rst_n) begin
+      bresp_q <= RespOkay;
+    end else if (write_go) begin
       bresp_q <= write_mapped ? RespOkay : RespSlverr;
     end
   end
@@ -298,9 +300,19 @@ module cpr_regs (
     end
   end
 
+  // Read data
+  // The response resets, so that no control output is unknown after reset;
+  // the data does not.
   always_ff @(posedge axi_clk) begin
     if (ar_take) begin
       rdata_q <= read_value;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      rresp_q <= RespOkay;
+    end else if (ar_take) begin
       rresp_q <= read_mapped ? RespOkay : RespSlverr;
     end
   end
