@@ -18,6 +18,9 @@ include $(FLOW_DIR)/subc.mk
 
 .PHONY: help
 help:
-	@sed -n 's/^#   //p' $(FLOW_DIR)/Makefile $(FLOW_DIR)/subc.mk $(wildcard $(FLOW_DIR)/top.mk)
+	@sed -n 's/^#   //p' $(FLOW_DIR)/Makefile $(wildcard $(FLOW_DIR)/*.mk)
 
 -include $(FLOW_DIR)/top.mk
+-include $(FLOW_DIR)/subc_back.mk
+-include $(FLOW_DIR)/checks.mk
+-include $(FLOW_DIR)/flat.mk
