@@ -14,9 +14,9 @@ export TMPDIR := /tmp
 # partition's placed database and the top's synthesized netlist.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-function test-flow test-early vectors flow signoff
+.PHONY: test test-model test-function test-flow test-checks test-early vectors flow signoff
 
-test: test-model test-function test-flow test-early
+test: test-model test-function test-flow test-checks test-early
 
 test-model:
 	@mkdir -p $(CI_OUT)
@@ -32,6 +32,10 @@ test-flow:
 	$(MAKE) -C flow subc-ci
 	$(MAKE) -C flow subc-ci-bad
 	$(MAKE) -C flow top-fp-bad
+
+# Own measurement scripts on their failing cases, which need no build
+test-checks:
+	$(MAKE) -C flow checks-bad
 
 test-early:
 	$(MAKE) -C flow subc-ci-early

@@ -454,11 +454,6 @@ Open items
   (items ``drop/VDD`` and ``drop/VSS``, voltage files with the columns
   Instance, Terminal, Layer, X location, Y location, Voltage); the rows of a
   macro's pins in a top run have not been seen yet.
-* The Greenfinch-CPR specification states the IR split but not the SLVT
-  share, the utilization and its band, the plain channel width or the Gray
-  pointer figures; these checks take them from Greenfinch-CPR, section
-  Targets and measured results, and from Greenfinch-CPR top floorplan,
-  section Check.
 * The top's scan flush runs on the placed top; the routed top is not
   measured. Shift is tested with ``rst_n`` inactive only, and capture is not
   tested.

@@ -449,3 +449,36 @@ partition's abstract and timing model carry no power, so the top's run takes
 each partition's measured workload power as a macro power, drawn at its M6
 supply pins, and the run's total power is checked against the flat total of
 the top's cells, the SRAMs and the four partitions.
+
+
+Physical targets
+----------------
+
+The sign-off command judges timing, clocks, IR drop and layout. The targets
+below are measured by the project's own scripts (see the measurement checks
+document and the flat timing document).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured on
+   * - SLVT share of cells
+     - at most 28% at each level
+     - placed and routed databases of both levels
+   * - Partition utilization
+     - 58% within 3 points (cell area, taps included, over the core area)
+     - the partition's database
+   * - Plain top channels
+     - at most 12 um wide
+     - the top's floorplan
+   * - Gray write pointer at each lane crossing
+     - path delay at most 800 ps, bit-to-bit arrival spread at most 250 ps
+     - the partition's routed database with its parasitics
+   * - ``core_clk`` flat insertion delay and skew
+     - at most 595 ps (trunk 300, partition tree 250, margin 45) and 100 ps
+     - flat timing of both levels' routed netlists with their parasitics
+   * - Static IR drop, flat
+     - partition 1.0% plus top 2.0%, at most 3% on each rail
+     - the sign-off runs of both levels, summed
