@@ -3,11 +3,11 @@
 include = "signoff/cpr_subc.limits.toml"
 design = "designs/cpr_subc.json"
 
-# The flow's outputs. The placed database stands until the flow routes the
-# block; there is no GDS yet.
+# The flow's outputs: synthesized netlist, routed database and its GDS
 [files]
 synth = "build/subc/1_synth.v"
-odb = "build/subc/5_2_place.odb"
+odb = "build/subc/9_final.odb"
+gds = "build/subc/9_final.gds"
 
 # Modes: the one SDC, switched by SIGNOFF_MODE
 [[mode]]
