@@ -1,0 +1,16 @@
+name,figure,value
+cpr_subc,bench_loop_latency_cycles,9
+cpr_subc,bench_symbols_per_cycle,4
+cpr_subc,cell_area_um2,4388.45
+cpr_subc,core_area_um2,7645.75
+cpr_subc,die_area_um2,8033
+cpr_subc,excepted_endpoints,2748
+cpr_subc,exceptions,10
+cpr_subc,hold_slack_ns,0.007929
+cpr_subc,max_delays_ns,1.8
+cpr_subc,period_ns,1
+cpr_subc,power_mw,17.0716
+cpr_subc,setup_slack_ns,0.092556
+cpr_subc,synth_cells,33305
+cpr_subc,timed_endpoints,14757
+cpr_subc,wire_length_um,127467
