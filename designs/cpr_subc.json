@@ -49,6 +49,7 @@
       "+test=slave_walkoff",
       "+test=cfo",
       "+test=lane_phase",
+      "+test=eb_slip",
       "+test=deskew_range",
       "+test=valid_gap",
       "+test=reset_traffic",

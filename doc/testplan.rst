@@ -48,6 +48,12 @@ the broadcast and the deskew strobes, and compares ``out_data`` and
 ``out_valid`` cycle by cycle against ``expect.hex`` from the first valid output.
 Leading invalid words do not change the loop state, so the comparison does not
 depend on the crossing's priming time.
+In ``eb_slip`` the model also gives the cycles with ``sts_eb_err`` high and
+with ``sts_eb_run`` low, counted from the cycle in which ``dl_wdata`` first
+carries the first valid lane word; the bench compares both outputs in every
+cycle of that span. Elsewhere in traffic a ``sts_eb_err`` pulse or a fall of
+``sts_eb_run`` fails the run; the rate bursts that ``lane_phase`` adds after
+its vectors expect one pulse each, with no prediction of the cycle.
 
 Top bench checks
 ~~~~~~~~~~~~~~~~
@@ -83,6 +89,12 @@ Scenarios
    * - ``lane_phase``
      - lane clock phase swept over one cycle in traffic; buffer stays in RUN
      - R2
+   * - ``eb_slip``
+     - lane clock at half rate for 6 words, later at double rate for 12: the
+       buffer underflows and overflows in traffic, gives one ``sts_eb_err``
+       pulse each and primes again; ``sts_eb_err`` and ``sts_eb_run`` checked
+       against the model in every cycle, and the output across both slips
+     -
    * - ``deskew_range``
      - deskew delays 0 and ``EB_DEPTH`` - 2 applied in traffic
      - R2, S1

@@ -318,7 +318,10 @@ class ElasticBuffer:
         ws = self.gc.decode(self.sync2)
         F = (ws - self.rp) % self.n2
         err = 0
-        out = INVALID
+        # The read register takes the word at R in every cycle; its valid and
+        # marker are set only by a read.
+        held, _ = self.mem[self.rp % self.depth]
+        out = Word(0, 0, held.fields, -1)
         state_n = self.state
         if self.state == 'PRIME':
             if F == self.depth // 2 - 2:

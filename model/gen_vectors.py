@@ -187,10 +187,12 @@ def rms(xs):
 # ---------------------------------------------------------------------------
 
 
-def frontend(words, depth, phase_fn, dsk_apply=(), ncycles=None):
+def frontend(words, depth, phase_fn, dsk_apply=(), ncycles=None,
+             err_log=None, word_log=None):
     """Run buffer and deskew delay; returns dl_wdata tags and buffer stats.
 
-    dsk_apply: (lane index on dl_wdata, new value).
+    dsk_apply: (lane index on dl_wdata, new value). err_log and word_log:
+    lists that take sts_eb_err and the dl_wdata word of each cycle.
     """
     eb = m.ElasticBuffer(depth)
     dd = m.DeskewDelay(depth)
@@ -215,6 +217,10 @@ def frontend(words, depth, phase_fn, dsk_apply=(), ncycles=None):
         tag = dd.dl_wdata.tag
         tags.append(tag)
         states.append(eb.state)
+        if err_log is not None:
+            err_log.append(eb.err)
+        if word_log is not None:
+            word_log.append(dd.dl_wdata)
         apply_now = (0, 0)
         if tag in pending:
             apply_now = (1, pending.pop(tag))
@@ -410,6 +416,72 @@ def scen_lane_phase(depth):
     return lane, recs, expect_from(recs), None, extra, {}
 
 
+def bench_edges(phase_fn):
+    """The bench's lane edges, which it keeps 20 ps off a core edge."""
+    def fn(j):
+        phase = phase_fn(j)
+        nearest = math.floor(phase + 0.5)
+        if -0.02 < phase - nearest < 0.02:
+            phase = nearest + 0.02
+        return phase
+    return fn
+
+
+def slip_points(depth):
+    """Lane phase (block, ps): half rate for 6 words, later double for 12."""
+    a, b = LEAD + 1000, LEAD + 2000
+    p = LANE_PHASE_PS
+    return [(0, p), (a, p), (a + 6, p + 6000), (b, p + 6000), (b + 12, p)]
+
+
+def ranges(cycles):
+    """Runs of consecutive integers as a..b items."""
+    out = []
+    for c in cycles:
+        if out and c == out[-1][1] + 1:
+            out[-1][1] = c
+        else:
+            out.append([c, c])
+    return ','.join('%d..%d' % tuple(r) for r in out)
+
+
+def scen_eb_slip(depth):
+    n = 4000 - LEAD
+    lane = ch.make_group(n, seed=110, snr_db=SNR_DB, linewidth_hz=LINEWIDTH,
+                         nsc=1, phase0_deg=(5, 0, 0, 0), lead=LEAD,
+                         mark_offset=MARK_OFFSET)[0]
+    pts = slip_points(depth)
+    errs = []
+    words = []
+    tags, stats, states = frontend(lane.words, depth,
+                                   bench_edges(pwl(pts)), err_log=errs,
+                                   word_log=words)
+    assert stats['errors'] == 2, stats
+    # Cycles are counted from the one in which dl_wdata carries the first
+    # valid lane word; the loop sees dl_wdata's words cycle by cycle, with
+    # the data that the buffer holds at R in the cycles that read nothing.
+    ref = tags.index(LEAD)
+    c0 = [(w.mark, w.valid, w.fields) for w in words[ref:]]
+    recs = run_core(list(range(len(c0))), c0)
+    err_after = [c - ref for c in range(ref + 1, len(tags)) if errs[c]]
+    prime_after = [c - ref for c in range(ref + 1, len(tags))
+                   if states[c] != 'RUN']
+    assert len(err_after) == 2
+    assert all(s == 'RUN' for s in states[ref:ref + 900])
+    read = set(t for t in tags[ref:] if t >= 0)
+    lost = [j for j in range(LEAD, len(lane.words)) if j not in read]
+    assert not any(lane.words[j][0] for j in lost), 'a marked word is lost'
+    extra = [('lane_phase_points', ','.join('%d:%d' % p for p in pts)),
+             ('eb_err_after', ','.join(str(c) for c in err_after)),
+             ('eb_prime_after', ranges(prime_after)),
+             ('eb_predict_cycles', len(tags) - ref),
+             ('model_eb_errors', stats['errors']),
+             ('model_eb_lost_words', ranges(lost)),
+             ('model_eb_F_range', '%d..%d' % (stats['F_min'],
+                                              stats['F_max']))]
+    return lane, recs, expect_from(recs), None, extra, {}
+
+
 def scen_deskew_range(depth):
     n = 4000 - LEAD
     lane = ch.make_group(n, seed=106, snr_db=SNR_DB, linewidth_hz=LINEWIDTH,
@@ -510,6 +582,7 @@ PART_SCENARIOS = [
     ('slave_walkoff', scen_slave_walkoff),
     ('cfo', scen_cfo),
     ('lane_phase', scen_lane_phase),
+    ('eb_slip', scen_eb_slip),
     ('deskew_range', scen_deskew_range),
     ('valid_gap', scen_valid_gap),
     ('reset_traffic', scen_reset_traffic),

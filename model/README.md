@@ -101,6 +101,13 @@ A core cycle is named by the register contents after its edge. The word on
   a core edge of the same origin; phase is `lane_phase_ps`, or the piecewise
   linear `lane_phase_points` (line:ps), which runs outside 0..1000 ps so the
   lane drifts one full cycle each way.
+  A lane edge within 20 ps of a core edge is moved to 20 ps after it.
+* eb_slip: the reference cycle is the first in which `dl_wdata` carries line
+  `first_valid`. In reference + n for n from 1 to `eb_predict_cycles` - 1,
+  `sts_eb_err` is high exactly for n in `eb_err_after` and `sts_eb_run` low
+  exactly for n in `eb_prime_after` (a..b ranges). Around each slip `dl_wdata`
+  may skip or hold lines (`model_eb_lost_words` are never read); `expect.hex`
+  holds the output across both slips.
 
 Loop latency from the ports: record `bco_phase` in every cycle with the line at
 c0 (the line on `dl_rdata` the cycle before). The latency is i - `step_block`
@@ -154,6 +161,7 @@ this counts cycles. The model gives 9; with KP = 0 any change of E moves
 | `load<n>_block`, `load<n>_master`, `load<n>_adj` | master_load events (adj in hex) |
 | `preload_block`, `preload_freq`, `preload_adj` | cfo: load that starts the master at the offset |
 | `reset_block`, `reset_cycles`, `seg2_block`, `expect_seg2_line` | partition reset_traffic |
+| `eb_err_after`, `eb_prime_after`, `eb_predict_cycles` | partition eb_slip: buffer status from the reference cycle |
 | `gaps`, `gap`, `missing_marker` | valid gaps (line:length, top lane:line:length), dropped marker (lane:line) |
 | `cfo_hz`, `cfo_ramp_hz`, `cfo_ramp_blocks` | frequency offset, or a ramp over those lines |
 | `walk`, `residual_ramp*`, `linewidth_hz`, `snr_db` | channel settings |
@@ -169,7 +177,9 @@ this counts cycles. The model gives 9; with KP = 0 any change of E moves
   tap output is registered onto `dl_wdata`.
 * `u_dsk` accepts a stamp at count `EB_DEPTH` - 2 and errors when the count
   would pass it with an enabled lane unstamped.
-* The buffer does not read in the cycle in which it leaves RUN. The input
+* The buffer does not read in the cycle in which it leaves RUN. Its read
+  register takes the word at R in every cycle, so a cycle without a read
+  carries that word's data with valid low; eb_slip compares it. The input
   register captures on every edge; the write side writes only out of reset. A
   lane edge counts for the synchronizer when it is strictly before the core
   edge.
