@@ -148,6 +148,44 @@ to the same check and is seen to fail, since its wrap changes three bits. The
 RTL also carries an assertion that each exported pointer code changes in at
 most one bit per cycle.
 
+Mutants that survive
+--------------------
+
+The sign-off command's mutant check passes its bars at both levels. At the
+partition no mutant survives once ``eb_slip`` is in the run list. At the top
+five survive, each listed here with the reason no top scenario catches it.
+They are weaknesses of the top bench, which checks decisions of valid words
+and is exact to neither the bit nor the cycle inside the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the top bench misses it
+   * - 22
+     - ``u_sc1`` mode copy bit 5, reset value stuck at 0
+     - with ``test_mode`` = 0 the partitions and the register file leave
+       reset on the same core edges, so the reset value is never seen
+   * - 27
+     - ``u_sc2`` master advances on the broadcast frequency, not its own
+     - matters only with lane 2 as master, which no top scenario sets; even
+       then it delays the integral path by about 9 cycles, a small fraction
+       of a degree
+   * - 29
+     - ``u_sc2`` slave-load residual off by 8 LSB of 2^24
+     - moves a table index only occasionally, so no decision changes
+   * - 97
+     - ``u_sc0`` deskew write address resets to 2, not 0
+     - every tapped address is rewritten before a non-zero tap is applied
+   * - 104
+     - ``u_sc3`` deskew tap follows ``dsk_adj`` every cycle
+     - differs only in data while ``out3_valid`` is low, which no check
+       judges
+
+Nothing checks output data while valid is low, and no top scenario makes
+lane 2 or lane 3 the master.
+
 Physical checks that wait for the routed design
 -----------------------------------------------
 
