@@ -14,7 +14,11 @@ variables. Each stage keeps a SHA-256 stamp of those inputs under
 file that is rewritten unchanged (a new date, the same content) starts
 nothing.
 
-Every tool run is pinned to eight threads so that runs repeat exactly.
+Every tool run is pinned to a fixed number of threads, so that runs repeat
+exactly beside each other: the partition's stages 1 to 6, its CI checks and
+its early sign-off on eight (``THREADS``); its back end, stages 7 to 10, and
+its full sign-off on six (``SUBC_BACK_THREADS``); the top on four
+(``TOP_THREADS``); flat timing across both levels on two (``FLAT_THREADS``).
 
 
 Partition cpr_subc
@@ -49,6 +53,7 @@ Running
 Outputs go to ``build/subc``: the checkpoints, ``logs/`` (a log and a time
 for each stage), ``reports/`` and ``views/``. ``SUBC_EB_DEPTH`` sets the
 elastic buffer depth (default 8), and ``SUBC_DIR`` another build folder.
+The stages after placement have targets of their own (Back end, below).
 
 Stages
 ~~~~~~
@@ -379,21 +384,436 @@ layer that the block uses, so the top crosses it on M7 only. Each timing
 model is written in an OpenROAD session with its corner alone, from the SDC
 without ``set_driving_cell``, in the flow's mode (function clocks, scan
 controls free), so that the scan pins have their arcs. The views come from
-the placed database with ideal clocks: they carry no clock insertion delay
-until the block has a tree.
+the placed database with ideal clocks: they carry no clock insertion delay.
+Stage 10 writes them again from the routed block, with the tree's delay
+(Back end, below).
+
+Back end
+~~~~~~~~
+
+Stages 7 to 11 take the placed database to a routed, filled block with its
+netlist, parasitics, GDS and views for the top. The targets are in
+``flow/subc_back.mk``, the scripts in ``flow/scripts/subc``; stages 7 to 9
+share the loading and clock reports of ``back_reports.tcl``.
+
+Running
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make -C flow subc-back``
+     - stages 7 to 11, and first every stage before them that is out of date
+   * - ``make -C flow subc-cts``
+     - 7 clock trees, setup and hold repair
+   * - ``make -C flow subc-route``
+     - 8.1 global route and repair, 8.2 fill and detailed route
+   * - ``make -C flow subc-final``
+     - 9 final database, DEF, netlist, SPEF and GDS
+   * - ``make -C flow subc-views-final``
+     - 10 abstract LEF and Liberty at SS, TT and FF from the routed block
+   * - ``make -C flow subc-images``
+     - 11 pictures of the routed block
+   * - ``make -C flow subc-signoff``
+     - ``signoff run signoff/cpr_subc.toml -j 6 --out build/subc/so_full``
+       on ``9_final.odb`` and ``9_final.gds``, every check
+
+Outputs go to ``build/subc`` beside the front end's: the checkpoints
+``7_cts.odb`` to ``9_final.odb``, ``9_final.{def,v,spef,gds}``,
+``views_final/``, and in ``reports/`` the stage reports and ``11_*.png``.
+
+``SUBC_BACK_THREADS`` (default 6) sets the back end's threads; it enters the
+stamps of stages 7 to 8.2, so a run on another count starts again at the
+clock tree. ``SUBC_BACK_REUSE_PLACE=1`` takes ``5_2_place.odb`` as it stands:
+it is hashed into the stamp of stage 7 but never rebuilt, whatever the front
+end's inputs. Stages 7 to 10 keep content stamps like the front end; the
+pictures, like the placement picture, follow make's dates.
+
+Stages
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+     - Work
+   * - 7 clock trees and repair
+     - ``7_cts.tcl``
+     - ``7_cts.odb``
+     - SS, TT and FF in one session on placement parasitics; trees for
+       ``core_clk`` (its registers and the branch behind the loop's clock
+       gate) and ``lane_clk``, clock nets repaired
+       (``-repair_clock_nets``); detailed placement; the SDC read again with
+       the clocks propagated; ``repair_timing`` for setup, then for hold;
+       legalization, supply check; ``reports/7_cts.txt``: latency and slew by
+       clock and corner, clock buffers, slack by corner, clock and path
+       class, cells
+   * - 8.1 global route and repair
+     - ``8_1_global_route.tcl``
+     - ``8_1_global_route.odb``
+     - global route with its congestion report; global-route parasitics;
+       ``repair_design``, setup and hold repair and detailed placement inside
+       an incremental global route; ``reports/8_1_global_route.txt``,
+       ``8_1_congestion.rpt`` and ``8_1_congestion_repair.rpt``
+   * - 8.2 fill and detailed route
+     - ``8_2_route.tcl``
+     - ``8_2_route.odb``
+     - decap and filler cells in every free site; detailed route of every
+       net, at most 64 iterations; the router's markers in
+       ``reports/8_2_route_drc.rpt``, their count and the fill count in
+       ``8_2_route.txt``
+   * - 9 final
+     - ``9_final.tcl``
+     - ``9_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+     - database, DEF and netlist (taps, fill and decap left out); GDS by
+       KLayout from the DEF and the kit's cell GDS; extraction with the
+       platform's rules; timing at three corners on the SPEF;
+       ``reports/9_final.txt`` and ``9_final_paths.txt`` (worst path of each
+       class)
+   * - 10 views
+     - ``10_views.tcl``
+     - ``views_final/cpr_subc.lef``, ``views_final/cpr_subc_{SS,TT,FF}.lib``
+     - abstract LEF; one timing model a corner, each in a session of its
+       own (below); ``reports/10_views_<corner>.txt`` and ``.sdc``
+   * - 11 pictures
+     - ``layout_image.py`` (shared), ``11_images.py``
+     - none
+     - from ``9_final.def``: ``reports/11_place.png``, cells by class;
+       ``11_clock.png``, clock wires by tree (``core_clk`` red, ``lane_clk``
+       blue, the gated branch orange) over the flops and clock buffers;
+       ``11_routing.png``, signal wires by layer beside a map of routing use
+
+Settings
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Threads
+     - 6 (``SUBC_BACK_THREADS``), pinned
+     - the back end shares the machine with the other levels
+   * - Corners in a session (7, 8.1, 9)
+     - SS, TT and FF
+     - repair sees SS and FF together; TT serves the clock-pin slew rule
+   * - Clock buffers
+     - ``BUFx4``, ``BUFx8``, ``BUFx12``, LVT; root ``BUFx12``
+     - LVT, as the flops
+   * - Sink clusters
+     - at most 20 sinks within 30 um
+     - the clock-pin slew stays near 30 ps at SS, and the tree is one level
+       shorter than with the default clusters
+   * - Dummy loads
+     - none (``-dont_use_dummy_load``)
+     - they stop the tree builder with several corners loaded (CTS-0118)
+       and leave cells with open outputs
+   * - Port budgets after the tree
+     - clocks propagated, SDC read again (stages 7, 8.1, 9 and 10)
+     - the SDC then measures each clock's mean register arrival and times
+       the core ports from there, as sign-off does
+   * - Setup and hold margin
+     - 10 ps each, stages 7 and 8.1
+     - they cover the few picoseconds that flat timing at the top adds and
+       the move to extracted parasitics; a 20 ps hold margin took 2,965
+       buffers, most on scan shift paths that met hold without margin
+   * - Routing layers
+     - signals M2 to M6, clocks M4 to M6; M1 for pin access only
+     - M6 is the partition's top layer in sign-off's ``top_layer`` limit, and
+       the top crosses the block on M7 (Greenfinch-CPR top floorplan, section
+       Layers and power); the tree was estimated on M5
+   * - Global-route capacity
+     - 0.25 less on M2 to M6 (``set_global_routing_layer_adjustment``)
+     - no reason is given in the script (open item)
+   * - Fill
+     - ``DECAPx10`` down to ``DECAPx1``, then ``FILLER`` and ``FILLERxp5``,
+       in each of LVT, RVT and SLVT; placed before detailed routing
+     - the router sees the fill, so no wire has to keep clear of it later;
+       plain fillers alone took 116,532 instances; the placer fills by
+       implant, so each flavour needs its own (DPL-0050)
+   * - Write order in stage 9
+     - database, DEF and netlist before extraction
+     - extraction drops the router's patches
+   * - GDS technology file
+     - a run-time copy of the platform's ``asap7.lyt`` with absolute LEF
+       paths
+     - KLayout reads the LEF paths from the DEF's folder; without the vias
+       the GDS would lose every signal via with only a warning
+   * - Extraction
+     - one SPEF (``rcx_patterns.rules``), read for each corner
+     - the kit has one set of extraction rules
+   * - Use map tile (stage 11)
+     - 1.08 um: four rows, about 30 M2 tracks
+     - a tile holds enough wire for its share to mean something
+
+Views from the routed block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Stage 10 writes the views of stage 6 again, from ``9_final.odb`` into
+``build/subc/views_final``. The abstract is made as in stage 6. Each timing
+model is written in an OpenROAD session with its corner alone (with several
+loaded, every view takes the slow corner's clock-to-output), on the
+extracted SPEF, in the flow's mode (function clocks, scan controls free),
+from the SDC without ``set_driving_cell``, which ``write_timing_model``
+would count into every arc.
+
+The stage writes the constraints as read to
+``reports/10_views_<corner>.sdc`` and stops with an error if they still
+hold a ``set_driving_cell``; otherwise its log says so ("no
+set_driving_cell in the constraints as read"). The clocks are propagated
+through the built tree, so each clock pin of the view carries the tree's
+insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``);
+``reports/10_views_<corner>.txt`` gives those figures beside the mean
+register arrival.
+
+Results
+^^^^^^^
+
+Run m2-subc-route: ``make -C flow subc-back SUBC_BACK_THREADS=6
+SUBC_BACK_REUSE_PLACE=1`` on the database of run m2-subc-place, then
+``make -C flow subc-signoff``; reports in ``build/subc/reports``, sign-off in
+``build/subc/so_full``, excerpts in ``runs/m2/subc``. Flow timing uses the
+flow SDC (scan controls free, ``BUFx4`` driver on every input, clocks too),
+with SS, TT and FF in one session.
+
+.. list-table:: Worst slack by stage, ps, run m2-subc-route (flow SDC)
+   :header-rows: 1
+
+   * - Stage (parasitics)
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+     - Cells added
+   * - 7 (placement)
+     - +55.4
+     - +216.9
+     - +309.3
+     - +9.9
+     - +9.9
+     - +10.0
+     - 562 hold buffers
+   * - 8.1 (global route)
+     - +24.7
+     - +188.3
+     - +282.9
+     - +11.4
+     - +9.7
+     - +10.1
+     - 64 hold buffers
+   * - 9 (extracted)
+     - +48.0
+     - +203.9
+     - +291.8
+     - +13.0
+     - +10.8
+     - +7.9
+     - none
+
+No endpoint fails at any stage. Neither setup repair found a violation; hold
+repair found 351 endpoints in stage 7 and 64 in stage 8.1. On the final
+database the flow's worst setup path of each clock starts at ``test_mode``, which the flow SDC times as
+``core_clk`` data (into the buffer words for ``lane_clk``, into the loop's
+clock-gate enable for ``core_clk``); sign-off holds it by case analysis. By
+path class on the final database at SS: rotator +160.7, slicer and sum
++170.6, loop +92.6, table +158.2, table fan-out +729.6, buffer +648.4 (Gray
+pointer against 800 ps), deskew +94.4, inputs +496.3, outputs +325.2 ps.
+
+.. list-table:: Sign-off timing and figures, run m2-subc-route (``build/subc/so_full``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, func
+     - SS +92.6 ps ``core_clk`` (``u_loop.master_copy_q[0]`` to
+       ``u_loop.r_q[17]``), +468.7 ps ``lane_clk``; TT +341.3 ps; FF
+       +473.6 ps
+   * - setup, shift
+     - SS +505.0 ps
+   * - hold, func
+     - SS +12.7 ps, TT +10.7 ps, FF +7.9 ps (``core_clk``, flop to a scan
+       input inside ``u_deskew``; ``lane_clk`` +8.1 ps)
+   * - hold, shift
+     - FF +7.9 ps
+   * - clock skew; port skew at SS
+     - 21.0 ps; 12.3 ps ``core_clk``, 6.1 ps ``lane_clk`` (limit 50 ps)
+   * - clock-pin slew (TT)
+     - 28.6 ps (limit 60 ps)
+   * - power, IR drop
+     - 17.07 mW; 0.53% (3.74 mV)
+   * - routing check
+     - 0 violations, 0 opens of 32,998 signal nets, 0 shorts, nothing above M6
+   * - DRC (KLayout deck on the GDS)
+     - 0 violations in each of three runs (``so_full``, ``so_drc_seed2``,
+       ``so_drc_seed3``), 36 of 88 windows a run
+   * - verdict
+     - SIGNOFF FAIL on ``record`` alone (the first run, with no row in
+       ``runs/signoff.csv``), every other check passed; the same files with
+       ``--record`` (``build/subc/so_record``): SIGNOFF PASS, 27 passed
+
+Run m2-subc-signoff, ``make -C flow subc-signoff`` on the same layout after
+the bench gained the ``eb_slip`` scenario: SIGNOFF PASS, 28 passed (bench 14
+of 14, gatesim 20 of 20, mutants with no survivor, record compared), in
+7 min 29 s.
+
+.. list-table:: Clock trees on the final database, run m2-subc-route (``9_final.txt``)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Latency min to max, ps
+     - Mean arrival, ps
+     - Pin slew, ps
+   * - ``core_clk``, SS
+     - 155.2 to 202.6
+     - 179.8
+     - 37.9
+   * - ``lane_clk``, SS
+     - 101.3 to 131.7
+     - 117.2
+     - 33.4
+   * - ``core_clk``, TT
+     - 111.6 to 149.5
+     - 132.5
+     - 28.6
+   * - ``lane_clk``, TT
+     - 73.6 to 96.4
+     - 85.6
+     - 26.1
+   * - ``core_clk``, FF
+     - 87.8 to 121.5
+     - 106.3
+     - 24.8
+   * - ``lane_clk``, FF
+     - 58.1 to 76.8
+     - 67.9
+     - 23.2
+
+Latency runs from the clock port with the SDC's ``BUFx4`` driver, over the
+registers, with the 5% derates. The trees hold 212 buffers (177 ``BUFx8``,
+35 ``BUFx12``): ``core_clk`` drives 2,475 flops and one clock gate with 41
+flops behind it, ``lane_clk`` 1,038 flops (``logs/7_cts.log``).
+
+.. list-table:: Clock latency that the views carry, ps, run m2-subc-route (``10_views_<corner>.txt``)
+   :header-rows: 1
+
+   * - Corner, clock
+     - Min rise, fall
+     - Max rise, fall
+     - Mean register arrival
+   * - SS, ``core_clk``
+     - 141.7, 159.7
+     - 170.1, 186.4
+     - 157.8
+   * - SS, ``lane_clk``
+     - 91.0, 100.7
+     - 109.0, 117.4
+     - 101.1
+   * - TT, ``core_clk``
+     - 104.4, 111.0
+     - 128.7, 136.7
+     - 119.3
+   * - TT, ``lane_clk``
+     - 68.0, 71.7
+     - 81.9, 85.4
+     - 75.8
+   * - FF, ``core_clk``
+     - 83.5, 85.1
+     - 106.4, 110.4
+     - 97.3
+   * - FF, ``lane_clk``
+     - 54.8, 56.1
+     - 66.4, 68.0
+     - 61.4
+
+Without the driver the mean arrival lies 22.0, 13.2 and 9.0 ps (SS, TT, FF)
+below the flow's figures above: the delay and slew of the ``BUFx4`` that the
+flow SDC puts on the clock ports. All three views passed the check for
+``set_driving_cell``.
+
+.. list-table:: Routing, run m2-subc-route
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - global route after repair: use M2, M3, M4, M5, M6
+     - 46.6%, 28.8%, 20.0%, 1.3%, 0.3% (21.3% in all); overflow 0
+   * - wire length: global route, detailed route
+     - 178,451 um; 127,466 um with 319,396 vias
+   * - router markers by iteration
+     - 8,151, 769, 424, 5, 0
+   * - fill and decap cells
+     - 38,426
+   * - use map (tiles of 1.08 um, busiest layer)
+     - median 28%, maximum 68%, no tile over 80%
+
+.. list-table:: Cells of the final database, run m2-subc-route (``9_final.txt``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - logic cells (flops 3,554, clock gate 1)
+     - 28,066
+   * - inverters, buffers, ties
+     - 2,393, 2,230, 1
+   * - all cells (taps, fill and decap aside); taps
+     - 32,690; 1,108
+   * - SLVT, LVT share
+     - 18.4%, 18.5%
+   * - utilization (cells and taps over the core)
+     - 57.8% (4,420.8 of 7,645.8 um2)
+   * - GDS
+     - 40.6 MB
+
+.. list-table:: Wall time of each stage, six threads, run m2-subc-route (``logs/*.time``)
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - 7 clock trees and repair
+     - 101
+   * - 8.1 global route and repair
+     - 92
+   * - 8.2 fill and detailed route
+     - 934
+   * - 9 final
+     - 121
+   * - 10 views (LEF, SS, TT, FF)
+     - 3, 21, 21, 22
+   * - 11 pictures
+     - 9
+   * - sign-off, every check (run m2-subc-signoff)
+     - 449
+
+The pictures of the run are committed as ``runs/m2/subc/cpr_subc_place.png``,
+``cpr_subc_clock.png`` and ``cpr_subc_routing.png``.
 
 Open items
 ~~~~~~~~~~
 
-* The clock tree, hold repair, routing and the GDS are not in the flow yet;
-  ``signoff/cpr_subc.toml`` names the placed database and no GDS.
+* The flow's sessions hold SS, TT and FF together, and the kit's FF Liberty
+  of the RVT SIMPLE cells is a later release whose XOR, XNOR and half-adder
+  arcs do not match the SS ones (STA-1111): in the flow's FF figures those
+  arcs keep their SS delay. Sign-off times one corner a session and is the
+  reference.
+* The kit's decap cells have no Liberty view, so their leakage is in no
+  power figure (run m2-subc-route: 19,042 decaps among the 38,426 fill cells
+  of ``9_final.def``).
+* The global router's capacity adjustment (0.25 on M2 to M6) and the tree
+  builder's ``-repair_clock_nets`` carry no reason in their scripts.
 * The partition is 37% over the planned cell count at the smallest depth,
   and its die is 104.8 x 76.7 um against the plan's 90 x 65 um.
 * The configuration inputs ``cfg_kp``, ``cfg_ki`` and ``cfg_kr`` feed the
   loop's shifters without a register, so the worst ``core_clk`` path runs
   from a port; a register at the pins would end it.
 * The scan chains are ordered on the rough placement of stage 4 and are not
-  reordered after timing-driven placement.
+  reordered after timing-driven placement or the clock tree.
 * The CI check of shift mode holds ``scan_en`` at the scan flops rather
   than at the port, because OpenSTA passes no clock edge through a clock
   gate whose SE is held at 1; sign-off times those flops itself.
