@@ -12,21 +12,21 @@
 #   make -C flow checks-bad        every check on its committed bad case, which it must fail (CI)
 #   make -C flow checks-help       this list
 #
-# Inputs default to the placed databases, and the IR sum to the sign-off
-# command's own output folders; for routed data set, for example,
-#  CHECKS_SUBC_DB=build/subc/9_final.odb CHECKS_SUBC_SPEF=build/subc/9_final.spef
+# Inputs default to the routed databases and the full sign-off runs that the
+# flows' subc-signoff and top-signoff targets write; for placed data set, for
+# example, CHECKS_SUBC_DB=build/subc/5_2_place.odb CHECKS_SUBC_SPEF=
 # No target here builds anything: a missing input fails the check (exit 2).
 
 CHECKS_DIR          ?= $(BUILD)/checks
 MEASURE             := $(ROOT)/scripts/measure
 CHECKS_CASES        := $(ROOT)/tests/cases
-CHECKS_SUBC_DB      ?= $(BUILD)/subc/5_2_place.odb
-CHECKS_TOP_DB       ?= $(BUILD)/top/5_place.odb
+CHECKS_SUBC_DB      ?= $(BUILD)/subc/9_final.odb
+CHECKS_TOP_DB       ?= $(BUILD)/top/9_final.odb
 CHECKS_SUBC_CHAINS  ?= $(BUILD)/subc/4_scan_chains.tcl
 CHECKS_TOP_CHAINS   ?= $(BUILD)/top/4_scan_chains.tcl
-CHECKS_SUBC_SPEF    ?=
-CHECKS_SUBC_SIGNOFF ?= $(BUILD)/signoff/cpr_subc
-CHECKS_TOP_SIGNOFF  ?= $(BUILD)/signoff/cpr_top
+CHECKS_SUBC_SPEF    ?= $(BUILD)/subc/9_final.spef
+CHECKS_SUBC_SIGNOFF ?= $(BUILD)/subc/so_full
+CHECKS_TOP_SIGNOFF  ?= $(BUILD)/top/so_full
 CHECKS_SRAM_LIB     ?= $(BUILD)/top/views/fakeregfile_64x64.lib
 
 .PHONY: checks checks-slvt checks-util checks-gray checks-channels checks-scan checks-scan-top \

@@ -252,6 +252,8 @@ foreach group [lsort [array names group_count]] {
 }
 
 # The partition's utilization: its cells (taps included) over its core
+# Fill and decap (class CORE SPACER) stand aside, so that a routed and
+# filled database reads as it did before fill.
 set partition_utilization null
 set partition_source null
 if {[info exists ::env(SUBC_ODB)] && [file exists $::env(SUBC_ODB)]} {
@@ -261,6 +263,9 @@ if {[info exists ::env(SUBC_ODB)] && [file exists $::env(SUBC_ODB)]} {
   set area 0.0
   foreach inst [$subc_block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   }
   set core [$subc_block getCoreArea]
