@@ -22,5 +22,6 @@ help:
 
 -include $(FLOW_DIR)/top.mk
 -include $(FLOW_DIR)/subc_back.mk
+-include $(FLOW_DIR)/top_back.mk
 -include $(FLOW_DIR)/checks.mk
 -include $(FLOW_DIR)/flat.mk

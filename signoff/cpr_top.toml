@@ -9,16 +9,17 @@ design = "design.json"
 related_clocks = [["axi_clk", "core_clk"]]
 
 [vars]
-# The partition's placed views; the flow's stand-in (build/top/standin) may
-# be named by -D while the partition's flow has written none.
-subc_views = "build/subc/views"
+# The routed partition's views, which the top's back end was finished on;
+# the placed views (build/subc/views) or the flow's stand-in
+# (build/top/standin) may be named by -D for a run on an earlier top.
+subc_views = "build/subc/views_final"
 
-# The routed database and its GDS: the flow stops at placement so far, so a
-# whole run finds neither yet.
+# The routed database and its GDS, the partition's layout merged in
+# (flow/top_back.mk, stage 9)
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+odb = "build/top/9_final.odb"
+gds = "build/top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -76,15 +77,48 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "build/top/views/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# The hardened partition, four copies; its GDS joins once the partition is routed.
+# The hardened partition, four copies: the routed layout that the top's GDS
+# holds, and the partition's own full sign-off run on that same GDS.
 [[macro]]
 name = "cpr_subc"
 lef = "$subc_views/cpr_subc.lef"
+gds = "build/subc/9_final.gds"
 lib = { slow = "$subc_views/cpr_subc_SS.lib", typical = "$subc_views/cpr_subc_TT.lib", fast = "$subc_views/cpr_subc_FF.lib" }
+report = "build/subc/so_full/report.json"
+
+# Register file ports that the map leaves constant or unread (Greenfinch-CPR
+# interface, Register map). Every register but the ID is at most 16 bits
+# wide, byte addresses ignore bits 1:0, and only the two low byte strobes
+# write anything.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[18]",
+  "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]",
+  "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "read data bits that are 0 in every register and in the ID word; a response is OKAY (00) or SLVERR (10), so its bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[12]",
+  "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+  "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+  "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+  "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
+  "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the register map ignores address bits 1:0, write data above bit 11 and byte strobes 3 and 2: no register holds those bytes"
 
 # Reset: asserted asynchronously, released through the two-flop synchronizer
 # of each top domain (u_core_reset_sync, u_axi_reset_sync); the partitions
-# synchronize their own.
+# synchronize their own, which the partition's run checks (crossings,
+# reset/rst_n). A partition's pin is no flip-flop to this run.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_sc0.rst_n", "u_sc1.rst_n", "u_sc2.rst_n", "u_sc3.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own two-flop synchronizer in each of its domains; its own sign-off run verifies them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
