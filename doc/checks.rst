@@ -402,8 +402,9 @@ checks-scan-top checks-ir`` (148 s) with
 ``CHECKS_DIR=build/checks_routed``: the partition flow's routed database of
 2026-12-22 15:06, not yet in the run table, with the top of m2-top-place;
 the IR sum on ``signoff run signoff/cpr_subc.toml --only ir -j 2 --out
-build/helperM/so_ir_subc`` (180 s, on that routed database) and the same
-for ``cpr_top`` into ``build/helperM/so_ir_top``.
+build/...`` (180 s, on that routed database) and the same for ``cpr_top``,
+into scratch folders that are not kept. The figures of the finished design
+are those of run m2-checks in the run table.
 
 .. list-table::
    :header-rows: 1

@@ -74,23 +74,32 @@ Plan review, first round
      - high
      - Top sinks balanced to the partitions' flops; a buffered tree below
        each line's gate.
-     - own flat clock script on the routed top (not built yet)
-     - open
+     - own flat timing script on both levels' routed netlists and
+       parasitics (``make -C flow flat-timing``)
+     - closed: run m2-flat, core_clk flat insertion 504.3 ps and skew 54.0 ps
+       at SS (limits 595 and 100); the partitions' flops arrive inside the
+       top registers' spread
    * - R8
      - The west arm was wider than S/2; P0's SRAMs had no site.
      - medium
      - Delay-line pins on the partition's east edge; SRAM columns in the
        spine and in c2; S from S = 3h + b + n and S/2 = w + Wp + Sp.
      - floorplan report script; top global route
-     - open: floorplan check clean in m1-top-place; top global route not run yet
+     - closed: floorplan check clean in m1-top-place and on the routed top;
+       top global route with no overflow on any layer in m2-top-route
    * - R9
      - A 3% drop at each level adds up; the SRAM Liberty counts 5.4 mW where
        1.5 mW is specified.
      - medium
      - Drop split 1.0% partition, 2.0% top; a power-free copy of the SRAM
        Liberty at run time.
-     - ``signoff run`` ir at both levels; own flat sum (not built yet)
-     - open
+     - ``signoff run`` ir at both levels; own flat sum
+       (``make -C flow checks-ir``)
+     - closed: partition 0.53%, top 1.64%, flat 2.14% on VDD at u_sc2
+       (runs m2-subc-signoff, m2-top-signoff, m2-checks). The sign-off
+       command refuses a bar tighter than the locked 3% in a level's
+       configuration, so the 1.0% and 2.0% shares are judged by the own
+       script
    * - R10
      - The size ceilings looked larger than sign-off allows.
      - none
@@ -154,8 +163,11 @@ Plan review, second round
      - The top's IR run takes each partition's measured workload power,
        drawn at its M6 supply pins, and its total is checked against the
        flat total.
-     - top IR run (not built yet)
-     - open
+     - top IR run
+     - closed: run m2-top-signoff counts each partition's workload power
+       (17.07 mW from m2-subc-signoff) and each SRAM's 1.5 mW as macro
+       power, 80.4 of the run's 91.4 mW; its worst drop lies at u_sc2's
+       pins
 
 Findings during design
 ----------------------

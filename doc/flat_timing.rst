@@ -244,10 +244,35 @@ exit 2 (440,738 reader warnings, 16,386 drivers unannotated).
 Results
 -------
 
-Three runs so far, all before the top is routed. The partition's data is the
+Run m2-flat, on both routed levels (top of run m2-top-route, partition of
+m2-subc-route, ``make -C flow flat-timing``, 761 s of sessions), passes all
+four rules; excerpt in ``runs/m2/flat_timing.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Figure (run m2-flat)
+     - Limit
+   * - flat insertion, every clock
+     - 504.3 ps (core_clk, SS); hierarchical 524.3 ps
+     - at most 595 ps
+   * - flat skew, every clock
+     - 54.0 ps (core_clk, SS); hierarchical 72.7 ps
+     - at most 100 ps
+   * - flat setup
+     - +15.5 ps (axi_clk, SS, ``s_axi_rdata[2]_reg/D``)
+     - at least 0
+   * - flat hold
+     - +1.2 ps (core_clk, FF, ``u_sc1/g_lane[0].u_rot.in_i_c0_q[0]_reg/D``);
+       hierarchical +4.3 ps
+     - at least 0
+
+The development runs below came before the top was routed, on scratch
+copies of the databases that are not kept. The partition's data is the
 routed block of run ``m2-subc-route``: its final netlist and extracted SPEF
 (``build/subc/9_final.v`` and ``.spef`` of 15:06, copied to
-``build/helperF/routed_subc_1509``) and its ``views_final``. The top's is a
+a scratch copy) and its ``views_final``. The top's is a
 netlist and placement-estimate SPEF that ``flat-timing-estimate`` wrote from
 a database:
 
@@ -261,18 +286,18 @@ a database:
    * - ``flat-e1``
      - ``build/top/5_place.odb`` of 14:47 (run ``m2-top-place``), placed,
        no clock tree
-     - ``build/helperF/flat_timing/full1``
+     - a scratch copy
      - FAIL: ``core_clk`` reaches the top's and the partitions' flops
        unbuffered, 8,660.6 ps late at SS; all four rules fail
    * - ``flat-e2``
      - ``build/top/7_cts.odb`` of 15:18, the clock tree stage on the
-       ``m2-top-place`` placement (copied to ``build/helperF/top_cts_1518``)
-     - ``build/helperF/flat_timing_cts/full``
+       ``m2-top-place`` placement (copied to a scratch folder)
+     - a scratch copy
      - PASS: all four rules
    * - ``flat-e3``
      - ``build/top/7_cts.odb`` of 15:54, the clock tree stage on the
-       placement of 15:29 (copied to ``build/helperF/top_cts_1554``)
-     - ``build/helperF/flat_timing_cts2/full``
+       placement of 15:29 (copied to a scratch folder)
+     - a scratch copy
      - ERROR (exit 2) at SS func: 5,456 warnings of OpenSTA's SPEF reader
        and 274 drivers partly annotated. The tree's delay buffers and the
        nets they drive share their names (``clock_level3410`` is both), so

@@ -126,8 +126,10 @@ $(TOP_FINAL) $(TOP_GDS) $(TOP_SPEF) &: $(TOP_STAMPS)/9_final.sha
 	$(call timed,9_final,$(TOP_LOGS),$(TOP_BACK_RUN) $(TOP_SCRIPTS)/9_final.tcl)
 
 # Sign-off on the final database, every check, on the partition's final views
+# (TOP_SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
+TOP_SIGNOFF_ARGS ?=
 top-signoff: $(TOP_FINAL) $(TOP_GDS)
-	cd $(ROOT) && $(SIGNOFF) run $(TOP_TOML) -j $(TOP_THREADS) \
+	cd $(ROOT) && $(SIGNOFF) run $(TOP_TOML) -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS) \
 	  -D subc_views=$(patsubst $(ROOT)/%,%,$(TOP_SUBC_DIR)) --out $(TOP_DIR)/so_full
 
 # Pictures of the routed top: clock trees, and routing with its use

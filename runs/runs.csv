@@ -7,3 +7,10 @@ m2-top-place,2026-12-22,2d195a0,cpr_top,make -C flow top,placement,91.5 core / 2
 m2-top-gatesim,2026-12-22,2d195a0,cpr_top,make -C flow top-gatesim-place,gate-level simulation,,,,,,,16 of 16 items pass: 8 scenarios on the synthesized and on the placed netlist (partitions as RTL) from seeds 1-3 and all ones
 m2-subc-route,2026-12-22,6791b24,cpr_subc,make -C flow subc-back SUBC_BACK_THREADS=6 SUBC_BACK_REUSE_PLACE=1 then make -C flow subc-signoff,GDS and full sign-off,92.6 core / 468.7 lane (sign-off SS),0,7.9 FF core / 8.1 FF lane (sign-off),0,0 (3 DRC draws),4388.4 cells of 7645.8 core,util 57.8%; SLVT 18.4%; 32690 cells + 1108 taps; 212 clock buffers; skew 21.0 ps; 17.07 mW; IR 0.53%; SIGNOFF PASS (27 pass) with --record
 m2-subc-signoff,2026-12-22,5fcfe99,cpr_subc,make -C flow subc-signoff SUBC_BACK_THREADS=6 SUBC_BACK_REUSE_PLACE=1,full sign-off,92.6 core / 468.7 lane (SS),0,7.9 FF,0,0,4388.4 cells of 7645.8 core,on the m2-subc-route layout with the eb_slip bench; SIGNOFF PASS 28 checks (record compared); 7 min 29 s
+m2-top-route-1,2026-12-22,417009c with the top back end uncommitted,cpr_top,make -C flow top-back TOP_BACK_REUSE_PLACE=1 TOP_SUBC_DIR=build/subc/views_final,GDS,23.0 core / 70.8 axi / 53.5 lane (flow SS extracted),0,6.0 core / 5.7 axi / 9.4 lane (flow FF),0,0 router markers,2419.1 cells of 14718.2 free,on the m2-subc-route views and GDS; 9841 logic and 16017 all cells; SLVT 17.3%; global route overflow 0; ECO stage 8.3; sign-off FAIL: electrical (scan_en and test_mode unbuffered under case analysis; ties of 519 loads; long wires) and structure/crossings/record entries missing; superseded by m2-top-route
+m2-flat-1,2026-12-22,3016bde on m2-top-route-1,cpr_top+cpr_subc,make -C flow flat-timing,flat timing,23.0 core (SS),0,0.4 core (FF u_sc0 bci_freq),,,,core_clk flat insertion 501.0 ps and skew 65.0 ps at SS; every clock within 595/100 ps; FLAT TIMING PASS; 834 s of sta sessions
+m2-checks-1,2026-12-22,3016bde on m2-top-route-1,cpr_top+cpr_subc,make -k -C flow checks-slvt checks-util checks-gray checks-channels checks-scan checks-scan-top checks-reset,own checks,,,,,,,routed data: SLVT 18.4% / 17.3%; util 57.8%; Gray delay 121.9 ps spread 30.6 ps; channels <= 10.032 um; scan flush both levels pass; reset X pass both levels
+m2-top-route,2026-12-22,333ebed,cpr_top,make -C flow top-back TOP_BACK_REUSE_PLACE=1 TOP_SUBC_DIR=$PWD/build/subc/views_final TOP_THREADS=8,GDS,29.9 core / 16.1 axi / 13.5 lane (flow SS extracted),0,4.3 core / 10.1 axi / 10.1 lane (flow FF),0,0 router markers,2437.4 cells of 14718.2 free,on the m2-subc-route views and GDS; 9841 logic and 16017 all cells; global route overflow 0; ECO stage 8.3; stage times 7 146 s / 8.1 268 s / 8.2 819 s / 8.3 601 s / 9 88 s
+m2-top-signoff,2026-12-22,333ebed,cpr_top,signoff run signoff/cpr_top.toml -j 8 -D subc_views=build/subc/views_final --record --out build/top/so_full,full sign-off,13.5 (SS),0,4.3 (FF),0,0,2437.4 cells,SIGNOFF PASS 29 checks; levels: partition run PASS; IR 1.64%; 91.4 mW (partitions 4 x 17.07 and SRAMs 8 x 1.5 as macro power); skew 40.1 ps; coverage 99.4/96.2%; mutants 90/90%; 14 min 33 s
+m2-flat,2026-12-22,333ebed,cpr_top+cpr_subc,make -C flow flat-timing,flat timing,15.5 axi (SS),0,1.2 core (FF u_sc1 rotator input),,,,core_clk flat insertion 504.3 ps and skew 54.0 ps at SS; every clock within 595/100 ps; FLAT TIMING PASS; 761 s of sta sessions
+m2-checks,2026-12-22,333ebed,cpr_top+cpr_subc,make -k -C flow checks-slvt checks-util checks-gray checks-channels checks-scan checks-scan-top checks-reset checks-ir,own checks,,,,,,,routed data: SLVT 18.4% / 15.9%; util 57.8%; Gray delay 121.9 ps spread 30.6 ps; channels <= 10.032 um; scan flush pass at both levels; reset X pass at both levels; flat IR VDD 2.144% VSS 2.112% (u_sc2); all PASS

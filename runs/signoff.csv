@@ -14,3 +14,17 @@ cpr_subc,setup_slack_ns,0.092556
 cpr_subc,synth_cells,33305
 cpr_subc,timed_endpoints,14757
 cpr_subc,wire_length_um,127467
+cpr_top,bench_symbols_per_cycle,16
+cpr_top,cell_area_um2,2437.4
+cpr_top,core_area_um2,64963.8
+cpr_top,die_area_um2,64963.8
+cpr_top,excepted_endpoints,678
+cpr_top,exceptions,4
+cpr_top,hold_slack_ns,0.004342
+cpr_top,max_delays_ns,1
+cpr_top,period_ns,1
+cpr_top,power_mw,91.397
+cpr_top,setup_slack_ns,0.0135
+cpr_top,synth_cells,13133
+cpr_top,timed_endpoints,13968
+cpr_top,wire_length_um,205637
