@@ -320,6 +320,46 @@ loaded by other runs, in 59 s (2026-12-22, two threads).
 Results
 -------
 
+Routed design
+~~~~~~~~~~~~~
+
+Run m2-checks: ``make -k -C flow checks-slvt checks-util checks-gray
+checks-channels checks-scan checks-scan-top checks-reset checks-ir`` on the
+routed databases of runs m2-subc-route and m2-top-route and the sign-off runs
+m2-subc-signoff and m2-top-signoff. Every check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure (run m2-checks)
+     - Limit
+   * - SLVT share
+     - partition 18.4%, top 15.9%
+     - at most 28%
+   * - partition utilization
+     - 57.8%
+     - 58% within 3 points
+   * - plain top channels
+     - widest 10.032 um (c1)
+     - at most 12 um
+   * - Gray pointer crossing
+     - delay 121.9 ps, spread 30.6 ps
+     - 800 ps, 250 ps
+   * - scan flush
+     - every chain of both levels returns its pattern; only the reset
+       synchronizers' flops are not scanned
+     - -
+   * - four-state reset
+     - no control output unknown at either level (the top's AXI responses
+       reset since commit d479488)
+     - -
+   * - IR drop summed flat
+     - VDD 2.144%, VSS 2.112% (u_sc2: top 1.639% + partition 0.505%)
+     - at most 3%; shares 1.0% and 2.0%
+
+The sections below are earlier runs, kept for the misses they showed.
+
 Placed databases
 ~~~~~~~~~~~~~~~~
 
