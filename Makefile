@@ -3,7 +3,7 @@
 #   make test        the CI suite (.ci/run calls it)
 #   make vectors     regenerate the bench vectors and the table package from the model
 #   make flow        both levels through placement (make -C flow for single stages)
-#   make signoff     both levels through the sign-off command (hours; not in CI)
+#   make signoff     both levels to GDS, both sign-off runs, flat timing, own checks (hours; not in CI)
 
 SIGNOFF ?= signoff
 CI_OUT  := build/ci
@@ -49,6 +49,4 @@ flow:
 	$(MAKE) -C flow subc top
 
 signoff:
-	$(MAKE) -C flow subc top
-	$(SIGNOFF) run signoff/cpr_subc.toml --out build/signoff/cpr_subc
-	$(SIGNOFF) run signoff/cpr_top.toml --out build/signoff/cpr_top
+	$(MAKE) -C flow signoff

@@ -51,11 +51,13 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # The top drives and captures every core port from its own flops, with a
-# third of the period outside the partition. The fastest outside path is the
-# top flop's clock-to-output at FF with no wire.
+# third of the period outside the partition. The fastest outside path is
+# taken as none at all: the top's flops may be clocked ahead of the
+# partition's mean, which ate the clock-to-output that a 25 ps budget
+# counted on (flat hold +1.2 ps at FF, delay line to rotator input).
 source /opt/signoff/sdc.tcl
 set outside_max [expr {$sdc_period / 3}]
-set outside_min 25
+set outside_min 0
 set core_outside [at_mean_arrival core_clk]
 set lane_outside [at_mean_arrival lane_clk]
 

@@ -25,3 +25,6 @@ help:
 -include $(FLOW_DIR)/top_back.mk
 -include $(FLOW_DIR)/checks.mk
 -include $(FLOW_DIR)/flat.mk
+-include $(FLOW_DIR)/signoff.mk
+-include $(FLOW_DIR)/gatesim.mk
+-include $(FLOW_DIR)/handoff.mk

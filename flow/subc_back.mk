@@ -9,8 +9,8 @@
 #   make -C flow subc-signoff      signoff run on the final database, into build/subc/so_full
 
 # Threads
-# The back end shares the machine with the other levels: six threads, pinned.
-SUBC_BACK_THREADS ?= 6
+# Eight threads, pinned, as the front end's, so that runs repeat exactly.
+SUBC_BACK_THREADS ?= 8
 SUBC_BACK_ENV = env $(SUBC_ENV) THREADS=$(SUBC_BACK_THREADS)
 SUBC_BACK_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(SUBC_BACK_THREADS) -exit
 SUBC_BACK_RUN = $(SUBC_BACK_ENV) $(SUBC_BACK_OPENROAD)

@@ -27,21 +27,24 @@ TOP_STAMPS   := $(TOP_DIR)/stamps
 TOP_FP_CHECK := $(ROOT)/scripts/floorplan_report.py
 TOP_FP_BAD   := $(ROOT)/tests/cases/floorplan
 
-# Four threads, pinned, so that runs repeat exactly beside the partition's.
-TOP_THREADS ?= 4
+# Eight threads, pinned, so that runs repeat exactly; the top runs after
+# the partition, never beside it.
+TOP_THREADS ?= 8
 TOP_OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 TOP_RTL := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c \
   'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
 
 # Macro views
-# The partition's placed views once its flow has written them; until then a
-# stand-in of the planned size (build/top/standin), for floorplanning only.
+# The routed partition's views once its back end has written them; until
+# then a stand-in of the planned size (build/top/standin), for floorplanning
+# and CI only. The placed views serve as a developer shortcut:
+# TOP_SUBC_DIR=$(BUILD)/subc/views.
 SRAM_NAME     := fakeregfile_64x64
 SRAM_LEF      := $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 SRAM_LIB_KIT  := $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
 SRAM_LIB      := $(TOP_DIR)/views/$(SRAM_NAME).lib
-SUBC_VIEW_DIR := $(BUILD)/subc/views
+SUBC_VIEW_DIR := $(BUILD)/subc/views_final
 SUBC_REAL     := $(wildcard $(SUBC_VIEW_DIR)/cpr_subc.lef)
 TOP_SUBC_DIR  ?= $(if $(SUBC_REAL),$(SUBC_VIEW_DIR),$(TOP_DIR)/standin)
 SUBC_LEF      := $(TOP_SUBC_DIR)/cpr_subc.lef
@@ -68,7 +71,7 @@ TOP_SRAM_ROWS ?= 5.0
 define top_stamp_rule
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ $$(foreach v,$(4),echo '$(v)=$$($(v))';) sha256sum $(2) $$(wildcard $(3)); } > $$@.new
+	@{ $$(foreach v,$(4),echo '$$(v)=$$($$(v))';) sha256sum $(2) $$(wildcard $(3)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; \
 	 else mv $$@.new $$@; echo "stamp: inputs of $$(notdir $$(basename $$@)) changed"; fi
 endef

@@ -8,11 +8,11 @@
 #   make -C flow top-back         stages 7 to 10
 #   make -C flow top-signoff      signoff run on the final database, into build/top/so_full
 #
-# The partition's views are those of TOP_SUBC_DIR (top.mk). The top is
-# finished on the routed partition's: TOP_SUBC_DIR=$(BUILD)/subc/views_final,
-# with TOP_BACK_REUSE_PLACE=1 so that the placed top is taken as it stands.
+# The partition's views are those of TOP_SUBC_DIR (top.mk), by default the
+# routed partition's, on which the whole top is built. TOP_BACK_REUSE_PLACE=1
+# is a developer shortcut that takes the placed top as it stands.
 
-# Threads: four, pinned, as the top's other stages
+# Threads: eight, pinned, as the top's other stages
 TOP_BACK_RUN = env $(TOP_ENV) DONT_USE="$(DONT_USE)" $(TOP_BACK_SETTINGS) $(TOP_OPENROAD_RUN)
 
 KLAYOUT    ?= klayout
@@ -29,12 +29,12 @@ export KLAYOUT DEF2STREAM
 # the move to extracted parasitics and flat timing.
 TOP_SUBC_LATENCY ?= view
 SRAM_CLOCK_LEAD  ?= 40
-TOP_HOLD_MARGIN  ?= 10
+TOP_HOLD_MARGIN  ?= 15
 TOP_SETUP_MARGIN ?= 10
 # ECO margins (ps): what separates the flow's extracted timing from
 # sign-off's, which extracts afresh and times one corner a session
-TOP_ECO_SETUP_MARGIN ?= 5
-TOP_ECO_HOLD_MARGIN  ?= 5
+TOP_ECO_SETUP_MARGIN ?= 12
+TOP_ECO_HOLD_MARGIN  ?= 8
 TOP_BACK_SETTINGS = TOP_SUBC_LATENCY=$(TOP_SUBC_LATENCY) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
@@ -60,7 +60,6 @@ TOP_BACK_REUSE_PLACE ?= 0
 TOP_BACK_PLACE_DEP := $(if $(filter 1,$(TOP_BACK_REUSE_PLACE)),,$(TOP_PLACE))
 
 # Stamps over own inputs and over files that are read but not built here
-# (top.mk's top_stamp_rule writes its variables' names without values)
 #   $(call top_back_stamp_rule,STAMP,PREREQUISITES,READ_FILES,VARIABLES)
 define top_back_stamp_rule
 $(1): $(2) FORCE

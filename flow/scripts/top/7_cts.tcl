@@ -220,7 +220,7 @@ proc level_leaves {clock} {
           set location [pin_location [lindex $loads 0]]
         }
         set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $loads \
-          -location $location -buffer_name clock_level -net_name clock_level]
+          -location $location -buffer_name clock_level -net_name clock_level_net]
         incr inserted
       }
     }
@@ -288,12 +288,12 @@ foreach sram [find_srams] {
   set clock_pins [list [get_pins [$inst getName]/wclk] [get_pins [$inst getName]/rclk]]
   insert_buffer -buffer_cell $sram_clock_cell -load_pins $clock_pins \
     -location [beside_box [iterm_centre $inst rclk] [$inst getBBox]] \
-    -buffer_name sram_clock_${index}_$half_name -net_name sram_clock_${index}_$half_name
+    -buffer_name sram_clock_${index}_$half_name -net_name sram_clock_${index}_${half_name}_net
 }
 dict for {index gate} $sram_gates {
   set gate_net [[[$gate findITerm GCLK] getNet] getName]
   insert_buffer -buffer_cell $sram_gate_cell -net $gate_net -location [iterm_centre $gate GCLK] \
-    -buffer_name sram_clock_$index -net_name sram_clock_$index
+    -buffer_name sram_clock_$index -net_name sram_clock_${index}_net
   [$gate findITerm CLK] disconnect
 }
 

@@ -26,9 +26,9 @@ if {![file exists $::env(SUBC_FINAL_GDS)]} {
 }
 
 # Rename nets that share a name with an instance
-# The clock tree's delay buffers and their output nets were given one name
-# each, and a SPEF reader then takes the net's node NAME:0 for a pin of the
-# buffer and drops it. Renaming changes no wire.
+# A SPEF reader takes such a net's node NAME:0 for a pin of the instance and
+# drops the net's parasitics. The clock tree stage names its nets apart from
+# its buffers, so this should find none; the count goes to the log.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -1,0 +1,41 @@
+# Sign-off of both levels from an empty build
+#
+#   make -C flow signoff         partition to GDS, top on its routed views, both sign-off runs, flat timing, own checks, summary
+#   make -C flow signoff-summary the summary table of the last run alone
+#
+# Every step runs even when an earlier one missed, so that the table shows
+# all that is open; the target fails on any miss. Each step's log and exit
+# status go to build/signoff_all.
+
+SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
+SIGNOFF_STEPS   := $(SIGNOFF_ALL_DIR)/steps.txt
+
+# The hand-off run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
+
+# Run a step, log it, and note its exit status and wall time
+#   $(call signoff_step,NAME,COMMAND)
+define signoff_step
+	@start=$$(date +%s); ( $(2) ) > $(SIGNOFF_ALL_DIR)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1) $$status $$(( $$(date +%s) - start ))" >> $(SIGNOFF_STEPS); \
+	  echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s, log $(SIGNOFF_ALL_DIR)/$(1).log"
+endef
+
+.PHONY: signoff signoff-summary
+
+signoff:
+	@mkdir -p $(SIGNOFF_ALL_DIR)
+	@rm -f $(SIGNOFF_STEPS)
+	$(call signoff_step,subc_flow,$(MAKE) -f $(FLOW_DIR)/Makefile subc-back)
+	$(call signoff_step,top_flow,$(MAKE) -f $(FLOW_DIR)/Makefile top top-back TOP_SUBC_DIR=$(BUILD)/subc/views_final)
+	$(call signoff_step,subc_signoff,cd $(ROOT) && $(SIGNOFF) run signoff/cpr_subc.toml -j $(SUBC_BACK_THREADS) \
+	  $(SIGNOFF_RECORD) --out $(BUILD)/subc/so_full)
+	$(call signoff_step,top_signoff,cd $(ROOT) && $(SIGNOFF) run signoff/cpr_top.toml -j $(TOP_THREADS) \
+	  $(SIGNOFF_RECORD) -D subc_views=build/subc/views_final --out $(BUILD)/top/so_full)
+	$(call signoff_step,flat_timing,$(MAKE) -f $(FLOW_DIR)/Makefile flat-timing)
+	$(call signoff_step,checks,$(MAKE) -k -f $(FLOW_DIR)/Makefile checks)
+	$(MAKE) -f $(FLOW_DIR)/Makefile signoff-summary
+
+signoff-summary:
+	$(PYTHON) $(ROOT)/scripts/signoff_summary.py --build $(BUILD) --steps $(SIGNOFF_STEPS) \
+	  --out $(SIGNOFF_ALL_DIR)/summary.txt
