@@ -15,10 +15,64 @@ file that is rewritten unchanged (a new date, the same content) starts
 nothing.
 
 Every tool run is pinned to a fixed number of threads, so that runs repeat
-exactly beside each other: the partition's stages 1 to 6, its CI checks and
-its early sign-off on eight (``THREADS``); its back end, stages 7 to 10, and
-its full sign-off on six (``SUBC_BACK_THREADS``); the top on four
-(``TOP_THREADS``); flat timing across both levels on two (``FLAT_THREADS``).
+exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Threads
+     - Variable
+   * - partition stages 1 to 6, its CI checks and early sign-off
+     - 8
+     - ``THREADS``
+   * - partition stages 7 to 11 and its full sign-off
+     - 8
+     - ``SUBC_BACK_THREADS``
+   * - top stages 0 to 10 and its sign-off
+     - 8
+     - ``TOP_THREADS``
+   * - flat timing across both levels
+     - 2
+     - ``FLAT_THREADS``
+
+The levels run one after the other, never side by side. A thread count
+enters the stamps of the stages that it changes, so a run on another count
+starts those stages again.
+
+Sign-off from an empty build
+----------------------------
+
+``make signoff`` (from the repository's root) runs, in this order, with no
+make variable to give:
+
+#. the partition from synthesis to GDS, and its views from the routed block
+   (one corner a session, no driving cell): ``make -C flow subc-back``;
+#. the top from synthesis, floorplan and placement on the routed
+   partition's views, then clock trees, route, ECO and the merged GDS:
+   ``make -C flow top top-back``;
+#. ``signoff run signoff/cpr_subc.toml --record`` into
+   ``build/subc/so_full``;
+#. ``signoff run signoff/cpr_top.toml --record`` into ``build/top/so_full``,
+   whose levels check reads the partition's run;
+#. flat timing (``make -C flow flat-timing``);
+#. every own measurement script (``make -k -C flow checks``);
+#. the summary: one table of every verdict and figure in
+   ``build/signoff_all/summary.txt``.
+
+Each step runs even when an earlier one missed, so that the table shows all
+that is open; its log and exit status go to ``build/signoff_all``. The
+target ends with ``MAKE SIGNOFF PASS`` and exit 0 only when both sign-off
+runs say SIGNOFF PASS, flat timing and every own script pass, each step
+exited 0, and the top's ECO log holds no dropped parasitics (STA-1652). The
+summary also lists the margin aims (setup at least 10 ps at SS, hold at
+least 5 ps at FF, both modes, both levels, and flat), which it reports but
+does not judge. ``SIGNOFF_RECORD=`` leaves the figures in
+``runs/signoff.csv`` as they are.
+
+The placed partition's views (``TOP_SUBC_DIR=build/subc/views``) and
+``TOP_BACK_REUSE_PLACE=1`` and ``SUBC_BACK_REUSE_PLACE=1`` remain as
+developer shortcuts; ``make signoff`` needs none of them.
 
 
 Partition cpr_subc
@@ -217,10 +271,11 @@ partition.
      - 3333 ps
      - T/3: the top flop's clock-to-output, its repeaters and the channel
    * - input minimum
-     - 25 ps
-     - 25 ps
-     - the fastest top flop's clock-to-output at FF with no wire
-       (``DFFHQNx1``, LVT, 28 ps at 0.72 fF), rounded down
+     - 0 ps
+     - 0 ps
+     - none: the top's flops may be clocked ahead of the partition's mean
+       by more than their clock-to-output at FF (Milestone 3 run record,
+       Hold margins)
    * - output maximum
      - 333 ps
      - 3333 ps
@@ -417,14 +472,14 @@ Running
    * - ``make -C flow subc-images``
      - 11 pictures of the routed block
    * - ``make -C flow subc-signoff``
-     - ``signoff run signoff/cpr_subc.toml -j 6 --out build/subc/so_full``
+     - ``signoff run signoff/cpr_subc.toml -j 8 --out build/subc/so_full``
        on ``9_final.odb`` and ``9_final.gds``, every check
 
 Outputs go to ``build/subc`` beside the front end's: the checkpoints
 ``7_cts.odb`` to ``9_final.odb``, ``9_final.{def,v,spef,gds}``,
 ``views_final/``, and in ``reports/`` the stage reports and ``11_*.png``.
 
-``SUBC_BACK_THREADS`` (default 6) sets the back end's threads; it enters the
+``SUBC_BACK_THREADS`` (default 8) sets the back end's threads; it enters the
 stamps of stages 7 to 8.2, so a run on another count starts again at the
 clock tree. ``SUBC_BACK_REUSE_PLACE=1`` takes ``5_2_place.odb`` as it stands:
 it is hashed into the stamp of stage 7 but never rebuilt, whatever the front
@@ -822,10 +877,11 @@ Open items
 Top cpr_top
 -----------
 
-The top places the four partitions as hard macros from the partition's
-placed views (``build/subc/views``: abstract LEF and one Liberty a corner)
-and the eight delay-line SRAMs. Its runs are pinned to four threads, so that
-they repeat exactly beside the partition's. The floorplan and its arithmetic
+The top places the four partitions as hard macros from the routed
+partition's views (``build/subc/views_final``: abstract LEF and one Liberty
+a corner) and the eight delay-line SRAMs. Before the partition is routed, a
+stand-in of the planned size serves for floorplanning and CI. Its runs are
+pinned to eight threads. The floorplan and its arithmetic
 are in the floorplan document.
 
 Running

@@ -189,7 +189,8 @@ def run_session(args, view, corner, mode, exceptions_tcl, log_dir):
                FT_TOP_SPEF=args.top_spef.replace("{corner}", corner),
                FT_BLOCK_NETLIST=args.block_netlist, FT_BLOCK_MODULE=args.block_module,
                FT_BLOCK_SPEF=args.block_spef.replace("{corner}", corner), FT_INSTANCES=" ".join(args.instances),
-               FT_EXCEPTIONS=exceptions_tcl, FT_THREADS=str(args.threads))
+               FT_EXCEPTIONS=exceptions_tcl, FT_THREADS=str(args.threads),
+               FT_PATHS=os.path.join(log_dir, f"paths_{corner}_{mode}.txt"))
     command = ["sta", "-no_splash", "-threads", str(args.threads), "-exit", TCL]
     log_path = os.path.join(log_dir, f"{view}_{corner}_{mode}.log")
     start = time.time()

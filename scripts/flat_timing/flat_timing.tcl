@@ -493,7 +493,21 @@ proc main {} {
   report_slack
   report_pairs
   report_setup_checks
+  if {$view eq "flat" && [info exists ::env(FT_PATHS)]} {
+    write_worst_paths $::env(FT_PATHS)
+  }
   emit END $view
+}
+
+# Worst 20 hold and setup paths of each clock, as a table, and the worst
+# three of each clock in full
+proc write_worst_paths {path} {
+  sta::redirect_file_begin $path
+  foreach check {min max} {
+    report_checks -path_delay $check -group_path_count 20 -endpoint_path_count 1 -format end
+    report_checks -path_delay $check -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+  }
+  sta::redirect_file_end
 }
 
 if {[catch {main} message]} {

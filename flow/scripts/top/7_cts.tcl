@@ -458,6 +458,7 @@ lappend lines "SRAM clocks (lead wanted [format %.1f $sram_lead] ps)" {*}$sram_l
 # the mean register arrival.
 read_built_constraints
 puts "cells moved out of the notch before legalization: [leave_notch]"
+puts "cells moved off the macros before legalization: [leave_macros]"
 detailed_placement
 split_ties
 estimate_parasitics -placement
@@ -468,6 +469,7 @@ set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set after_hold [llength [$block getInsts]]
 puts "cells moved out of the notch before legalization: [leave_notch]"
+puts "cells moved off the macros before legalization: [leave_macros]"
 if {[catch {detailed_placement} message]} {
   write_db [stage_path 7_cts_failed.odb]
   error "detailed placement failed; database for inspection: [stage_path 7_cts_failed.odb]"

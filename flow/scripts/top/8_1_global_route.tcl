@@ -44,6 +44,7 @@ repair_design_free
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 puts "cells moved out of the notch before legalization: [leave_notch]"
+puts "cells moved off the macros before legalization: [leave_macros]"
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path 8_1_congestion_repair.rpt]
 check_placement -verbose

@@ -103,6 +103,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+puts "cells moved off the macros before legalization: [leave_macros]"
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -248,6 +248,51 @@ proc leave_notch {} {
   return $moved
 }
 
+# Move cells off the macros
+# repair_design can put a long wire's buffer on the straight line from its
+# driver to its load, over a partition; from there the nearest row lies
+# beyond the detailed placer's reach (DPL-0036). Each such cell goes to the
+# nearest side of the macro that faces the core, and is legalized there.
+proc leave_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set half [expr {[$die xMax] / 2}]
+  set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getBBox
+  }]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach box $macros {
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set gap [dbu 1.0]
+      set best ""
+      foreach {distance new_x new_y} [list \
+        [expr {$x - [$box xMin]}] [expr {[$box xMin] - $width - $gap}] $y \
+        [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y \
+        [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $height - $gap}] \
+        [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] {
+        if {$new_x < [$die xMin] || $new_y < [$die yMin]} continue
+        if {$new_x + $width > [$die xMax] || $new_y + $height > [$die yMax]} continue
+        if {$new_x + $width > $half && $new_y + $height > $half} continue
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $new_x $new_y]
+        }
+      }
+      if {$best ne ""} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+      }
+      break
+    }
+  }
+  return $moved
+}
+
 # Timing
 
 # Worst slack, failing endpoints and their total (ps) of the checks that the
