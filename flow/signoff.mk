@@ -10,8 +10,9 @@
 SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
 SIGNOFF_STEPS   := $(SIGNOFF_ALL_DIR)/steps.txt
 
-# The hand-off run writes its figures to runs/signoff.csv
-SIGNOFF_RECORD ?= --record
+# The hand-off run judges at the release bars and writes its figures to
+# runs/signoff.csv
+SIGNOFF_RECORD ?= --record --release
 
 # Run a step, log it, and note its exit status and wall time
 #   $(call signoff_step,NAME,COMMAND)
