@@ -88,6 +88,7 @@ used in place. `.ci/run` installs `xvfb` for the layout pictures.
 - `doc/floorplan.rst`, `doc/flow.rst`: the floorplan arithmetic and the flow.
 - `doc/checks.rst`, `doc/flat_timing.rst`: the own measurement scripts and
   flat timing.
+- `doc/integration.rst`: handing `cpr_top` over to chip integration.
 - `runs/m1_placement.rst`, `runs/m2_first_pass.rst`: run records with
   pictures and report excerpts under `runs/m1` and `runs/m2`.
 
