@@ -4,6 +4,7 @@
 #   make vectors     regenerate the bench vectors and the table package from the model
 #   make flow        both levels through placement (make -C flow for single stages)
 #   make signoff     both levels to GDS, both sign-off runs, flat timing, own checks (hours; not in CI)
+#   make release     both levels' sign-off at the release bars on that build
 
 SIGNOFF ?= signoff
 CI_OUT  := build/ci
@@ -14,7 +15,7 @@ export TMPDIR := /tmp
 # partition's placed database and the top's synthesized netlist.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-function test-flow test-checks test-early vectors flow signoff
+.PHONY: test test-model test-function test-flow test-checks test-early vectors flow signoff release
 
 test: test-model test-function test-flow test-checks test-early
 
@@ -50,3 +51,6 @@ flow:
 
 signoff:
 	$(MAKE) -C flow signoff
+
+release:
+	$(MAKE) -C flow release

@@ -51,10 +51,9 @@ make variable to give:
 #. the top from synthesis, floorplan and placement on the routed
    partition's views, then clock trees, route, ECO and the merged GDS:
    ``make -C flow top top-back``;
-#. ``signoff run signoff/cpr_subc.toml --record --release`` into
+#. ``signoff run signoff/cpr_subc.toml --record`` into
    ``build/subc/so_full``;
-#. ``signoff run signoff/cpr_top.toml --record --release`` into
-   ``build/top/so_full``,
+#. ``signoff run signoff/cpr_top.toml --record`` into ``build/top/so_full``,
    whose levels check reads the partition's run;
 #. flat timing (``make -C flow flat-timing``);
 #. every own measurement script (``make -k -C flow checks``);
@@ -68,8 +67,13 @@ runs say SIGNOFF PASS, flat timing and every own script pass, each step
 exited 0, and the top's ECO log holds no dropped parasitics (STA-1652). The
 summary also lists the margin aims (setup at least 10 ps at SS, hold at
 least 5 ps at FF, both modes, both levels, and flat), which it reports but
-does not judge. ``SIGNOFF_RECORD=`` runs both at the working bars and leaves
-the figures in ``runs/signoff.csv`` as they are.
+does not judge. ``SIGNOFF_RECORD=`` leaves the figures in
+``runs/signoff.csv`` as they are.
+
+Once the recorded figures are committed, ``make release`` runs both levels'
+sign-off at the release bars on the same build (into ``so_release``), which
+compares them with the record; the sign-off command refuses to record and
+release in one run.
 
 The placed partition's views (``TOP_SUBC_DIR=build/subc/views``) and
 ``TOP_BACK_REUSE_PLACE=1`` and ``SUBC_BACK_REUSE_PLACE=1`` remain as

@@ -2,6 +2,7 @@
 #
 #   make -C flow signoff         partition to GDS, top on its routed views, both sign-off runs, flat timing, own checks, summary
 #   make -C flow signoff-summary the summary table of the last run alone
+#   make -C flow release         both levels' sign-off at the release bars on the built design, against the committed record
 #
 # Every step runs even when an earlier one missed, so that the table shows
 # all that is open; the target fails on any miss. Each step's log and exit
@@ -10,9 +11,10 @@
 SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
 SIGNOFF_STEPS   := $(SIGNOFF_ALL_DIR)/steps.txt
 
-# The hand-off run judges at the release bars and writes its figures to
-# runs/signoff.csv
-SIGNOFF_RECORD ?= --record --release
+# The hand-off run writes its figures to runs/signoff.csv. The release run
+# then compares them, in a run of its own (signoff refuses --record with
+# --release).
+SIGNOFF_RECORD ?= --record
 
 # Run a step, log it, and note its exit status and wall time
 #   $(call signoff_step,NAME,COMMAND)
@@ -22,7 +24,7 @@ define signoff_step
 	  echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s, log $(SIGNOFF_ALL_DIR)/$(1).log"
 endef
 
-.PHONY: signoff signoff-summary
+.PHONY: signoff signoff-summary release
 
 signoff:
 	@mkdir -p $(SIGNOFF_ALL_DIR)
@@ -40,3 +42,11 @@ signoff:
 signoff-summary:
 	$(PYTHON) $(ROOT)/scripts/signoff_summary.py --build $(BUILD) --steps $(SIGNOFF_STEPS) \
 	  --out $(SIGNOFF_ALL_DIR)/summary.txt
+
+# Release: both levels at the release bars, on the design that make signoff
+# built, with the figures that it recorded committed
+release:
+	@mkdir -p $(SIGNOFF_ALL_DIR)
+	cd $(ROOT) && $(SIGNOFF) run signoff/cpr_subc.toml -j $(SUBC_BACK_THREADS) --release --out $(BUILD)/subc/so_release
+	cd $(ROOT) && $(SIGNOFF) run signoff/cpr_top.toml -j $(TOP_THREADS) --release \
+	  -D subc_views=build/subc/views_final --out $(BUILD)/top/so_release
