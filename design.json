@@ -78,7 +78,10 @@
       "+test=dl_start",
       "+test=marker_faults",
       "+test=reset_traffic",
-      "+test=axi"
+      "+test=axi",
+      "+test=master_lane2",
+      "+test=master_lane3",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/spec.rst",

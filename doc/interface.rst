@@ -99,6 +99,8 @@ Top ports
        5k+4), 20 and 21 the top's ``core_clk`` chains, 22 its ``axi_clk`` chain
 
 ``out<k>_data`` is the partition's rotator output delayed by one top register.
+It is not held or cleared while ``out<k>_valid`` is low (specification, Top,
+Delay lines).
 
 Partition ports
 ---------------
@@ -255,8 +257,71 @@ Access rules
   registers answer OKAY and change nothing.
 * Byte strobes select the bytes written; a strobe of 0 writes nothing.
 * A read and a write to the same register in one cycle: the read returns the
-  value from before the write.
+  value from before the write. So does a read accepted one ``axi_clk`` edge
+  after the write's address and data; the register changes at that edge.
 * ERROR: a clear of a bit and a new error on it in the same cycle leave the bit
   set.
-* While the ``axi_clk`` domain is in reset, the ready outputs are low and no
-  transfer is accepted. The first cycle after its reset ends accepts a transfer.
+* The ready outputs fall at the first ``axi_clk`` edge of a reset and stay low
+  while the ``axi_clk`` domain is in reset; a handshake on that first edge is
+  lost, with no response. The first cycle after the reset ends accepts a
+  transfer.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Where two requests can meet on one register, one state or one memory word,
+this is the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - An AXI read and write of one register in one cycle
+     - The read returns the value from before the write (Access rules).
+   * - A register write while CMD.APPLY is pending
+     - Cannot meet. APPLY copies the shadow registers at the second core edge
+       after the CMD write takes effect; the port takes one write at a time,
+       and the next write takes effect three ``axi_clk`` cycles (six core
+       cycles) later at the soonest. APPLY copies what the writes before it
+       left; a write behind it waits for the next APPLY.
+   * - CMD.APPLY while a deskew round is open
+     - Both act; neither waits. The new LINE_EN gates the deskew coordinator
+       from the cycle it is applied: an open round closes in that cycle if
+       every lane still enabled has a stamp, and each enabled lane's delay is
+       then the round's count in that cycle less its stamp, not the largest
+       stamp less its stamp. A lane that the APPLY enables must be stamped in
+       the open round, or the round times out with DSK_ERR.
+   * - A change of D_k and a deskew tap change of lane k in one cycle
+     - Both act: the lane's words move by the sum of the two. The load's
+       ``bci_adj`` counts the D_k step only, as for any deskew change.
+   * - CMD.APPLY during a master change (while the last APPLY's load is on its
+       way)
+     - Each APPLY gives its own load. The second can take effect six core
+       cycles after the first at the soonest, at the edge at which the first
+       load acts in the loops, and its own load acts six cycles after the
+       first, on the state that the first left. An APPLY of an unchanged
+       configuration is a load with zero steps: the phases stay continuous,
+       each slave's residual is set again, and the master's f takes the
+       broadcast word's frequency, its own of about LB cycles before.
+   * - CMD with APPLY and REALIGN together
+     - Both act at the same core edge.
+   * - A marker pulse in the cycle in which a deskew round closes
+     - A round re-arms at the edge at which it closes. A pulse in the cycle in
+       which the round completes belongs to that round (a lane that has a
+       stamp is ignored). A pulse in the cycle in which the round times out,
+       or in which REALIGN drops it, is lost; REALIGN also wins over a round
+       that would complete in its cycle. A pulse one cycle later opens the
+       next round.
+   * - An SRAM word read and written in one cycle
+     - Cannot happen in function: the read address register is loaded with
+       the write address less D_k (1 to 63) at the same edge as the write
+       address. In scan shift the address registers take scan data, a read
+       and a write can meet on one word, and the word read is undefined; no
+       output is judged in shift.
+   * - A reset of two core edges (``rst_n`` low between a falling and the next
+       rising edge) and the buffers' write pointers
+     - The pointer synchronizer has no reset, so for its two edges the core
+       side can still see a pointer code from before the reset. The buffer
+       may then enter RUN early and report one buffer error (EB_ERR) before it
+       primes again.

@@ -337,6 +337,14 @@ until it reaches D_k + 16 (the read latency, and the broadcast's load, with
 margin). Both SRAM clocks come from one clock gate per line, enabled while the
 line is enabled or in reset.
 
+No data register from the buffer to ``out<k>_data`` has a reset or looks at
+valid. While ``out<k>_valid`` is low, ``out<k>_data`` is therefore the word that
+delay line k returns in that cycle, rotated by that cycle's phase like a valid
+word: the lane's own data in a valid gap, a word that the buffer, the deskew
+store or the SRAMs held from before a reset or a change of D_k while the line
+fills, and, while the line is off, the last word it read. It is neither held
+nor cleared.
+
 Broadcast
 ~~~~~~~~~
 

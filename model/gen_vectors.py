@@ -749,6 +749,65 @@ def top_scenarios(depth):
     sc.append(TopScenario(
         'axi', 1200, 208, dict(phase0_deg=(5, 2, -3, 6)), RESET_CFG.copy(),
         [[(0, 300)], [(0, 700)], [(0, 100)], [(0, 500)]]))
+
+    # Lane 2 master from the start, then master 0, with the same
+    # configuration applied once more while the change is under way
+    aw = (0, 7, -4, 14)
+    w2 = rel_walk(aw, 2)
+    cfg = RESET_CFG.copy(master=2, walk=w2, delay=delays_for(w2, 2, 1))
+    cfg2 = cfg.copy(master=0, walk=aw, delay=delays_for(aw, 0, 3))
+    sc.append(TopScenario(
+        'master_lane2', n, 209,
+        dict(cfo_ramp=ramp(100, 1700, 5e6), phase0_deg=(3, -4, 0, 2),
+             walk=aw,
+             phase_ramps=[(0, 100, 1700, 30), (1, 100, 1700, -20),
+                          (3, 100, 1700, 15)]),
+        cfg, [[(0, 700)], [(0, 250)], [(0, 450)], [(0, 900)]],
+        events=[(TOP_LEAD + 1800, 'apply', cfg2),
+                (TOP_LEAD + 1802, 'apply', cfg2)], event_settle={0: 150},
+        extra=[('cfo_ramp_hz', '0..5000000'),
+               ('cfo_ramp_blocks', '%d..%d' % (base + 100, base + 1700)),
+               ('residual_ramps_deg', '0:30,1:-20,3:15'),
+               ('residual_ramp_blocks', '%d..%d' % (base + 100, base + 1700))]))
+
+    # Lane 3 becomes master, then hands over to lane 0, each change applied
+    # three times in a row; lane 2 keeps D = 12 throughout. KR 7 moves the
+    # residuals by 2 E, so that their low bits (u_sc2's at its loads too)
+    # take every value; the subcarriers share one phase, which the slow
+    # residual loop needs, and 0.5 MHz keeps the slaves' phase step in the
+    # LB cycles after a load (4 f_m times the new master's delay step) small.
+    aw = (0, -5, 8, 12)
+    w1 = rel_walk(aw, 1)
+    cfg = RESET_CFG.copy(master=1, kr=7, walk=w1, delay=delays_for(w1, 1, 6))
+    w3 = rel_walk(aw, 3)
+    cfg2 = cfg.copy(master=3, walk=w3, delay=delays_for(w3, 3, 2))
+    cfg3 = cfg.copy(master=0, walk=aw, delay=delays_for(aw, 0, 5))
+    sc.append(TopScenario(
+        'master_lane3', n, 210,
+        dict(cfo_hz=0.5e6, walk=aw),
+        cfg, [[(0, 150)], [(0, 600)], [(0, 850)], [(0, 350)]],
+        events=[(TOP_LEAD + 1010, 'apply', cfg2),
+                (TOP_LEAD + 1012, 'apply', cfg2),
+                (TOP_LEAD + 1014, 'apply', cfg2),
+                (TOP_LEAD + 1910, 'apply', cfg3),
+                (TOP_LEAD + 1912, 'apply', cfg3),
+                (TOP_LEAD + 1914, 'apply', cfg3)],
+        event_settle={0: 150, 3: 150}))
+
+    # A reset pulse between two core edges (length 0: two reset edges) just
+    # after a valid gap, with lane 3 deskewed by 4 cycles: the words in the
+    # buffers' read registers at the pulse are the first written after it.
+    # After a reset the master relocks from phase 0; seed 212 has the common
+    # phase there within reach (seeds 211 and 214 to 217 do not).
+    sk = (0, 1, 2, -2)
+    reset_line = TOP_LEAD + 1300
+    gap_first = [reset_line - 44 - (base + sk[k]) for k in range(4)]
+    sc.append(TopScenario(
+        'reset_pulse', n, 212,
+        dict(phase0_deg=(5, 2, -3, 6),
+             gaps=[(k, gap_first[k], 32) for k in range(4)]),
+        RESET_CFG.copy(), [[(0, 300)], [(0, 700)], [(0, 100)], [(0, 500)]],
+        skew=sk, events=[(reset_line, 'reset', 0)], event_settle={0: 400}))
     return sc
 
 
@@ -874,7 +933,8 @@ def gen_top(args):
 
 
 TOP_NAMES = ['workload', 'skew_ends', 'cfo_walkoff', 'master_change',
-             'dl_start', 'marker_faults', 'reset_traffic', 'axi']
+             'dl_start', 'marker_faults', 'reset_traffic', 'axi',
+             'master_lane2', 'master_lane3', 'reset_pulse']
 
 
 def main():
