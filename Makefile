@@ -5,6 +5,7 @@
 #   make flow        both levels through placement (make -C flow for single stages)
 #   make signoff     both levels to GDS, both sign-off runs, flat timing, own checks (hours; not in CI)
 #   make release     both levels' sign-off at the release bars on that build
+#   make handoff     hand-off views from that build, and their checks
 
 SIGNOFF ?= signoff
 CI_OUT  := build/ci
@@ -15,7 +16,7 @@ export TMPDIR := /tmp
 # partition's placed database and the top's synthesized netlist.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-function test-flow test-checks test-early vectors flow signoff release
+.PHONY: test test-model test-function test-flow test-checks test-early vectors flow signoff release handoff
 
 test: test-model test-function test-flow test-checks test-early
 
@@ -54,3 +55,6 @@ signoff:
 
 release:
 	$(MAKE) -C flow release
+
+handoff:
+	$(MAKE) -C flow handoff handoff-check handoff-check-bad handoff-check-lef handoff-check-lef-bad

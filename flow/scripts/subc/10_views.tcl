@@ -69,6 +69,12 @@ if {$view eq "abstract"} {
   set ::clock_tree_built 1
   read_constraints func 1 1
   check_no_driving_cell
+
+  # The model's output tables take the load as their index, so the SDC's
+  # 5 fF would count twice: it goes, and the SPEF is read again, since a
+  # load set after it is timed wrongly until then.
+  set_load 0 [all_outputs]
+  read_spef [stage_path 9_final.spef]
   set lib_path [stage_path views_final/$::env(DESIGN_TOP)_$view.lib]
   write_timing_model -library_name $::env(DESIGN_TOP)_$view -cell_name $::env(DESIGN_TOP) \
     $lib_path

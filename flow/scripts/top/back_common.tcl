@@ -58,9 +58,12 @@ proc read_built_constraints {} {
 # than 100 um are buffered too: the slew that a long wire adds at its far pin
 # escapes repair_design's own measure (P3's scan output crossed 230 um to its
 # port with 394 ps of slew at SS against a limit of 320).
+# The 10% slew margin covers the move from estimated to extracted wires: in
+# run m3-r1 a 56-load net that met its limit at global route read 331 ps at
+# FF after routing, against 320 ps.
 proc repair_design_free {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -max_wire_length 100
+  repair_design -max_wire_length 100 -slew_margin 10 -cap_margin 10
   read_built_constraints
 }
 

@@ -89,6 +89,7 @@ used in place. `.ci/run` installs `xvfb` for the layout pictures.
 - `doc/checks.rst`, `doc/flat_timing.rst`: the own measurement scripts and
   flat timing.
 - `doc/integration.rst`: handing `cpr_top` over to chip integration.
+- `doc/handoff.rst`: the hand-off views that `make handoff` writes.
 - `runs/m1_placement.rst`, `runs/m2_first_pass.rst`: run records with
   pictures and report excerpts under `runs/m1` and `runs/m2`.
 
