@@ -68,7 +68,8 @@ def check_rows(folder, names):
         lines = report.read_text().strip().splitlines()
         last = lines[-1] if lines else ""
         judged = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
-        passed = last.endswith(" PASS") and not any(line.startswith("FAIL ") for line in judged)
+        verdict = re.match(r"^[A-Z ]+ (PASS|FAIL)\b", last)
+        passed = bool(verdict) and verdict.group(1) == "PASS" and not any(line.startswith("FAIL ") for line in judged)
         rows.append((f"check {name}", "PASS" if passed else "MISS", last, f"{len(judged)} items"))
     return rows
 
