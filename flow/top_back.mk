@@ -2,7 +2,7 @@
 #
 #   make -C flow top-cts          7 clock trees, balancing, SRAM clocks, repair at SS and FF
 #   make -C flow top-route        8.1 global route and repair, 8.2 fill and detailed route
-#   make -C flow top-eco          8.3 timing ECO on extracted parasitics, routed again
+#   make -C flow top-eco          8.3 ECO on extracted parasitics, routed again, a round a session while anything fails
 #   make -C flow top-final        9 final database, DEF, netlist, SPEF, merged GDS, reports
 #   make -C flow top-images       10 pictures of the clock trees and the routing
 #   make -C flow top-back         stages 7 to 10
@@ -111,8 +111,27 @@ $(eval $(call top_back_stamp_rule,$(TOP_STAMPS)/8_3_eco.sha,\
   $(TOP_ROUTE) $(TOP_SDC) $(TOP_SCRIPTS)/8_3_eco.tcl $(TOP_BACK_TCL),$(SUBC_LIBS),\
   DONT_USE TOP_THREADS TOP_SUBC_DIR TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN))
 
+# A round a session, while anything fails: three rounds of repair at most,
+# and a last session that only measures. The report joins the rounds'.
+TOP_ECO_ROUNDS := 1 2 3 4
 $(TOP_ECO): $(TOP_STAMPS)/8_3_eco.sha
-	$(call timed,8_3_eco,$(TOP_LOGS),$(TOP_BACK_RUN) $(TOP_SCRIPTS)/8_3_eco.tcl)
+	@rm -f $(TOP_DIR)/8_3_eco.clean $(TOP_DIR)/8_3_eco_round*.odb $(TOP_REPORTS)/8_3_eco_round*.txt
+	@input=$(TOP_ROUTE); \
+	for round in $(TOP_ECO_ROUNDS); do \
+	  last=$$([ $$round = $(lastword $(TOP_ECO_ROUNDS)) ] && echo 1 || echo 0); \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile top-eco-round ECO_ROUND=$$round ECO_LAST=$$last \
+	    ECO_INPUT=$$input ECO_OUTPUT=$(TOP_DIR)/8_3_eco_round$$round.odb || exit 1; \
+	  input=$(TOP_DIR)/8_3_eco_round$$round.odb; \
+	  [ -f $(TOP_DIR)/8_3_eco.clean ] && break; \
+	done; \
+	mv $$input $@; rm -f $(TOP_DIR)/8_3_eco_round*.odb; \
+	{ echo "Timing ECO, $(TOP_NAME), mode func, setup at SS, hold at FF, extracted parasitics"; echo; \
+	  cat $(TOP_REPORTS)/8_3_eco_round*.txt; } > $(TOP_REPORTS)/8_3_eco.txt
+
+.PHONY: top-eco-round
+top-eco-round:
+	$(call timed,8_3_eco_round$(ECO_ROUND),$(TOP_LOGS),env ECO_ROUND=$(ECO_ROUND) ECO_LAST=$(ECO_LAST) \
+	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) $(TOP_BACK_RUN) $(TOP_SCRIPTS)/8_3_eco.tcl)
 
 # 9 final views of the layout
 # The GDS takes the kit's cells, and the partition's layout into each

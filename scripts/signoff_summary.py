@@ -76,16 +76,17 @@ def check_rows(folder, names):
 
 def eco_rows(top_build, top_figures):
     rows = []
-    log = top_build / "logs" / "8_3_eco.log"
+    logs = sorted((top_build / "logs").glob("8_3_eco_round*.log"))
     report = top_build / "reports" / "8_3_eco.txt"
-    if not log.exists() or not report.exists():
-        return [("top ECO log", "MISS", "no 8_3_eco log or report", str(log))]
-    dropped = log.read_text().count("STA-1652")
-    rows.append(("top ECO SPEF read", "PASS" if dropped == 0 else "MISS", f"{dropped} STA-1652 warnings", str(log)))
+    if not logs or not report.exists():
+        return [("top ECO log", "MISS", "no 8_3_eco round log or report", str(top_build / "logs"))]
+    dropped = sum(log.read_text().count("STA-1652") for log in logs)
+    rows.append(("top ECO SPEF read", "PASS" if dropped == 0 else "MISS",
+                 f"{dropped} STA-1652 warnings in {len(logs)} rounds", str(top_build / "logs")))
 
     # ECO's last table against sign-off's worst figures
     text = report.read_text()
-    after = text.split("\nAfter\n")[-1]
+    after = re.split(r"^Before round \d+$", text, flags=re.M)[-1]
     setup = [float(m) for m in re.findall(r"^setup\s+SS\s+\S+\s+(-?[0-9.]+)", after, re.M)]
     hold = [float(m) for m in re.findall(r"^hold\s+FF\s+\S+\s+(-?[0-9.]+)", after, re.M)]
     if not setup or not hold or not top_figures:
