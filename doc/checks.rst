@@ -6,14 +6,13 @@ SLVT share of each level, the partition's utilization, the plain top
 channels, the Gray pointer crossing's delay and bit-to-bit spread, the scan
 chains of both levels, the control outputs after reset, and the static IR
 drop of the two levels summed flat. Timing, slack, clocks, each level's own
-IR drop and the other sign-off checks are left to ``signoff``; the IR sum
-reads the results of its runs and checks none of them.
+IR drop against its share and the other sign-off checks are left to
+``signoff``; the IR sum reads the results of its runs and checks none of
+them.
 
 The targets are those of Greenfinch-CPR (the repository's front page),
 section Targets and measured results, and of the Greenfinch-CPR
-specification, section Power and IR drop. The specification itself does not
-yet state the SLVT, utilization, channel and Gray pointer figures (see Open
-items).
+specification, sections Power and IR drop and Physical targets.
 
 Each script reads the flow's databases or netlists, or the sign-off
 command's output folders, prints one line a rule (``PASS``, ``FAIL`` or
@@ -44,11 +43,11 @@ Running
    * - ``make -C flow checks-<name>-bad``
      - one check's bad cases
 
-The inputs default to the placed databases (``build/subc/5_2_place.odb``,
-``build/top/5_place.odb``), the flow's chain lists
+The inputs default to the routed databases (``build/subc/9_final.odb``
+with its SPEF, ``build/top/9_final.odb``), the flow's chain lists
 (``build/subc/4_scan_chains.tcl``, ``build/top/4_scan_chains.tcl``) and the
-sign-off command's own output folders (``build/signoff/cpr_subc``,
-``build/signoff/cpr_top``). Other inputs are named by make variables:
+full sign-off runs of both levels (``build/subc/so_full``,
+``build/top/so_full``). Other inputs are named by make variables:
 ``CHECKS_SUBC_DB``, ``CHECKS_TOP_DB``, ``CHECKS_SUBC_CHAINS``,
 ``CHECKS_TOP_CHAINS``, ``CHECKS_SUBC_SPEF`` (with a SPEF the crossing is
 timed with propagated clocks), ``CHECKS_SUBC_SIGNOFF``,
@@ -265,8 +264,11 @@ the sign-off command's output folders of each level's run with its ir check
 (``build/top/views/fakeregfile_64x64.lib``).
 
 The specification shares the 3% limit of each rail between the levels
-(Greenfinch-CPR specification, section Power and IR drop). For each rail
-(VDD, VSS) the script reads:
+(Greenfinch-CPR specification, section Power and IR drop). The locked
+limits set each level's ``ir_drop_pct`` to its share, 1.0 for ``cpr_subc``
+and 2.0 for ``cpr_top``, so the sign-off command judges each level's share
+in its own ir check. What no level's run sees is the sum, which this script
+checks against 3%. For each rail (VDD, VSS) it reads:
 
 * the partition's worst drop, item ``drop/<rail>`` of its ir check (from
   its M6 supply pins, at its own workload's power); budget 1.0%;
@@ -486,17 +488,12 @@ are those of run m2-checks in the run table.
 Open items
 ----------
 
-* The top's reset check fails: the AXI response registers take no reset
-  and stay unknown until the first transfer, while their valid outputs are
-  low. The check stays in as a listed miss.
-* The IR drop summed flat waits for a routed top and its sign-off ir run;
-  until then it exits 2. Its reading of the top's results is tested only on
-  the committed case, written in the form of the partition's real run
-  (items ``drop/VDD`` and ``drop/VSS``, voltage files with the columns
-  Instance, Terminal, Layer, X location, Y location, Voltage); the rows of a
-  macro's pins in a top run have not been seen yet.
-* The top's scan flush runs on the placed top; the routed top is not
-  measured. Shift is tested with ``rst_n`` inactive only, and capture is not
+* The IR sum's failing case is written in the form of the partition's
+  real run (items ``drop/VDD`` and ``drop/VSS``, voltage files with the
+  columns Instance, Terminal, Layer, X location, Y location, Voltage). On
+  real data it has read the sign-off runs of milestone 2 (run m2-checks),
+  where it found the top's nodes at every partition's pins.
+* Scan shift is tested with ``rst_n`` inactive only, and capture is not
   tested.
 * The reset benches drive known inputs throughout; an unknown input after
   reset is outside the check.

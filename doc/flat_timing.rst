@@ -23,8 +23,8 @@ Running
    * - ``make -C flow flat-timing``
      - the flat run at SS, TT and FF in modes func and shift, with the
        hierarchical figures beside it; report in
-       ``build/flat_timing/run/report.txt``, each session's log under
-       ``logs/``
+       ``build/flat_timing/run/report.txt``, each session's log and the
+       flat sessions' worst paths under ``logs/``
    * - ``make -C flow flat-timing-bad``
      - the script on its bad cases (below); passes only when each ends as
        it must
@@ -170,6 +170,12 @@ spread of the partition's own registers about it. The partition alone has
 the driving cell of its constraints at the clock port, where the flat run
 has the top's wire; the difference shows in the two columns.
 
+Worst paths, for reading, not judged: each flat session also writes
+``logs/paths_<corner>_<mode>.txt`` (the driver passes the path in
+``FT_PATHS``) with the worst 20 hold and setup endpoints of each clock as a
+table, and the worst three paths of each clock in full, with slew,
+capacitance and fanout.
+
 
 Rules and exit codes
 --------------------
@@ -244,9 +250,11 @@ exit 2 (440,738 reader warnings, 16,386 drivers unannotated).
 Results
 -------
 
-Run m2-flat, on both routed levels (top of run m2-top-route, partition of
-m2-subc-route, ``make -C flow flat-timing``, 761 s of sessions), passes all
-four rules; excerpt in ``runs/m2/flat_timing.txt``:
+The flat figures of the Milestone 3 run of record, which ``make signoff``
+makes, are in the Milestone 3 run record. Run m2-flat, on both routed
+levels (top of run m2-top-route, partition of m2-subc-route, ``make -C flow
+flat-timing``, 761 s of sessions), passes all four rules; excerpt in
+``runs/m2/flat_timing.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +310,8 @@ a database:
        and 274 drivers partly annotated. The tree's delay buffers and the
        nets they drive share their names (``clock_level3410`` is both), so
        the reader takes a net's node ``clock_level3410:0`` for a pin of the
-       buffer and drops it. Open until the top's tree names them apart.
+       buffer and drops it. The tree now names them apart (Milestone 3 run
+       record, Clock net names).
 
 Figures of ``flat-e2``, mode func (shift has the same tree and arrivals;
 its slack is larger), ps:
@@ -384,10 +393,5 @@ flat, ``out3_data[35]_reg/D`` has 4.9 ps. The lane clocks' hierarchical
 insertion is 12 ps higher and their setup up to 124 ps lower than flat,
 where the top reads the partition's view (``scan_out[0]`` on ``lane_clk0``,
 64.2 ps on the view, 188.6 ps flat). These figures come from the top's
-placement estimate, not its extraction, and are replaced once the top is
-routed.
-
-Open: the run on both levels' routed data (``build/top/9_final.v`` and
-``.spef``), which the top's flow has not written yet, and the names of the
-top tree's delay buffers and their nets, with which ``flat-e3`` cannot be
-measured; R7 stays open until then.
+placement estimate, not its extraction; run m2-flat (above) replaced them
+with both levels' routed data.

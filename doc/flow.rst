@@ -538,7 +538,8 @@ Stages
      - ``10_views.tcl``
      - ``views_final/cpr_subc.lef``, ``views_final/cpr_subc_{SS,TT,FF}.lib``
      - abstract LEF; one timing model a corner, each in a session of its
-       own (below); ``reports/10_views_<corner>.txt`` and ``.sdc``
+       own, without the SDC's output load (below);
+       ``reports/10_views_<corner>.txt`` and ``.sdc``
    * - 11 pictures
      - ``layout_image.py`` (shared), ``11_images.py``
      - none
@@ -557,8 +558,9 @@ Settings
      - Value
      - Reason
    * - Threads
-     - 6 (``SUBC_BACK_THREADS``), pinned
-     - the back end shares the machine with the other levels
+     - 8 (``SUBC_BACK_THREADS``), pinned
+     - runs repeat exactly; the levels run one after the other, so the back
+       end takes the front end's count
    * - Corners in a session (7, 8.1, 9)
      - SS, TT and FF
      - repair sees SS and FF together; TT serves the clock-pin slew rule
@@ -621,6 +623,14 @@ loaded, every view takes the slow corner's clock-to-output), on the
 extracted SPEF, in the flow's mode (function clocks, scan controls free),
 from the SDC without ``set_driving_cell``, which ``write_timing_model``
 would count into every arc.
+
+The SDC's 5 fF load on every output goes too: the model's output tables
+take the load as their index, so a model written with that load inside
+would count it again at the top. The hand-off views' arc check found every partition output 13 ps late
+at SS while the load counted twice (run m3-handoff-dev, Milestone 3 run
+record). The session sets the outputs' load to 0 and then reads the SPEF
+again, since a load set after the SPEF is timed wrongly until it is read
+anew; only then does it write the model.
 
 The stage writes the constraints as read to
 ``reports/10_views_<corner>.sdc`` and stops with an error if they still
@@ -918,7 +928,8 @@ Running
      - the wall time of each stage of the last run
 
 No top target builds the partition: its views and databases enter the top's
-stamps by content but are no make prerequisite.
+stamps by content but are no make prerequisite. The stages after placement
+have targets of their own (Back end, below).
 
 Stages
 ~~~~~~
@@ -988,8 +999,9 @@ Settings
      - Value
      - Reason
    * - Threads
-     - 4
-     - the top's share of the machine, pinned
+     - 8 (``TOP_THREADS``), pinned
+     - runs repeat exactly; the top runs after the partition, never beside
+       it
    * - Timing mode in the flow
      - func with ``scan_en`` and ``test_mode`` held, as sign-off holds them
      - the partitions' views time their test pins as data; left free, a
@@ -1164,16 +1176,311 @@ The top's cells (2,227.8 um2, taps included) fill 15.1% of the L's free area
 synthesized netlist (lock, sdc, constrained, exceptions) and on the placed
 database (the same and the tap rule).
 
+Back end
+~~~~~~~~
+
+Stages 7 to 10 take the placed top to a routed, filled layout with its
+netlist, parasitics and a GDS that holds the partitions' own layout. The
+targets are in ``flow/top_back.mk``, the scripts in ``flow/scripts/top``;
+stages 7 to 9 share the loading, clock reports and cell moves of
+``back_common.tcl``.
+
+Running
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make -C flow top-back``
+     - stages 7 to 10, and first every stage before them that is out of
+       date
+   * - ``make -C flow top-cts``
+     - 7 clock trees, balancing, SRAM clocks, repair at SS and FF
+   * - ``make -C flow top-route``
+     - 8.1 global route and repair, 8.2 fill and detailed route
+   * - ``make -C flow top-eco``
+     - 8.3 timing ECO on extracted parasitics, a round a session while
+       anything fails
+   * - ``make -C flow top-final``
+     - 9 final database, DEF, netlist, SPEF, merged GDS and reports
+   * - ``make -C flow top-images``
+     - 10 pictures of the clock trees and the routing
+   * - ``make -C flow top-signoff``
+     - ``signoff run signoff/cpr_top.toml -j 8 -D subc_views=<TOP_SUBC_DIR>
+       --out build/top/so_full`` on ``9_final.odb`` and ``9_final.gds``,
+       every check; ``TOP_SIGNOFF_ARGS=--record`` writes the figures to
+       ``runs/signoff.csv``
+
+Outputs go to ``build/top`` beside the front end's: the checkpoints
+``7_cts.odb`` to ``8_3_eco.odb``, ``9_final.{odb,def,v,spef,gds}``, and in
+``reports/`` the stage reports and ``10_*.png``.
+
+The back end runs on ``TOP_THREADS``, as the front end. The stamps of
+stages 7 to 9 hold their make variables by value (the thread count in
+stages 7 to 8.3) and the partition's LEF and Liberty by content (stage 9
+its GDS too), so new partition views start the tree again. ``SUBC_FINAL_GDS`` (default ``build/subc/9_final.gds``) names
+the partition's layout; no top target builds it. ``TOP_BACK_REUSE_PLACE=1``
+takes ``5_place.odb`` as it stands: it is hashed into the stamp of stage 7
+but never rebuilt. The pictures follow make's dates.
+
+Stages
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+     - Work
+   * - 7 clock trees and repair
+     - ``7_cts.tcl``
+     - ``7_cts.odb``
+     - SS and FF in one session on placement parasitics; the ``core_clk``
+       trunk, branches and register tree, the ``axi_clk`` tree, leaves
+       levelled, balance, SRAM clocks and lane clock drivers (Clock trees,
+       below); the SDC read again with the clocks propagated; cells moved
+       off the notch and the macros, detailed placement; a tie cell for each
+       constant load; ``repair_design``, ``repair_timing`` for setup, then
+       for hold; cells moved again, legalization, supply check;
+       ``reports/7_cts.txt``: clock arrivals as built, levelled, balanced
+       and after repair, delay chains, SRAM clock leads, slack by clock and
+       corner
+   * - 8.1 global route and repair
+     - ``8_1_global_route.tcl``
+     - ``8_1_global_route.odb``
+     - global route, which stops with an error while overflow remains;
+       global-route parasitics; ``repair_design``, setup and hold repair,
+       cells moved off the notch and the macros, detailed placement inside
+       an incremental global route; ``reports/8_1_global_route.txt``
+       (congestion, clock arrivals, slack, cells, utilization),
+       ``8_1_congestion.rpt`` and ``8_1_congestion_repair.rpt``
+   * - 8.2 fill and detailed route
+     - ``8_2_route.tcl``
+     - ``8_2_route.odb``
+     - decap and filler cells in every free site; the tree's non-default
+       rule cleared on port nets; detailed route, at most 64 iterations; the
+       router's markers in ``reports/8_2_route_drc.rpt``, their count and
+       the fill count in ``8_2_route.txt``; markers left stop the stage,
+       with the database kept as ``8_2_route_markers.odb``
+   * - 8.3 timing ECO
+     - ``8_3_eco.tcl``, a session a round (ECO rounds, below)
+     - ``8_3_eco.odb``
+     - extracted parasitics, repair, legalization of the new and resized
+       cells, the changed nets routed again, fill again;
+       ``reports/8_3_eco.txt`` (every round's report) and
+       ``8_3_eco_drc.rpt``
+   * - 9 final
+     - ``9_final.tcl``, ``merge_gds.py``
+     - ``9_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+     - nets that share an instance's name renamed (Clock trees, below);
+       database, DEF and netlist (taps, fill and decap left out); GDS by
+       KLayout from the DEF and the kit's cell GDS, then the partition's
+       layout merged into each ``cpr_subc`` cell; extraction; timing at SS,
+       TT and FF on the SPEF in modes func and shift;
+       ``reports/9_final.txt`` and ``9_final_paths.txt`` (the worst setup
+       path at SS and hold path at FF of ``core_clk``, ``axi_clk`` and the
+       lane clocks, in full)
+   * - 10 pictures
+     - ``10_images.py`` (KLayout)
+     - none
+     - from ``9_final.def``: ``reports/10_clock.png``, clock wires by part
+       (``core_clk`` trunk, root and partition branches red, its register
+       tree orange, the SRAM gates' branches and SRAM clocks green,
+       ``axi_clk`` blue, lane clocks purple) over the flops, clock cells and
+       macros; ``10_routing.png``, signal wires by layer beside a map of
+       routing use
+
+Clock trees
+^^^^^^^^^^^
+
+``core_clk`` enters at the southwest corner. A trunk of repeaters, at most
+65 um apart, runs up corridor c1 to the middle of the band between P1 and
+P2, east along it and north to the root at the L's inner corner. From the
+root run:
+
+* a branch to each partition's ``core_clk`` pin: a driver beside the pin,
+  sized for its load, and a repeater where the path from the root turns;
+* a branch to each delay line's SRAM clock gate, built the same way;
+* the net of the top's own registers, on which the tree builder builds the
+  register tree, as it builds ``axi_clk``'s from its port.
+
+The trunk, the branches and the delay chains use cells that the tree
+builder's list leaves out, so that it takes them for the design's own and
+builds nothing over them. Where a branch point of the tree falls on a
+macro, the tree builder moves its buffer to the nearest free place, which
+can lie far from its registers; such a buffer goes back beside its loads.
+
+The leaves are then levelled: every group of registers on one driver whose
+mean arrival lies over half a delay step before the latest group's gets a
+chain of delay buffers, since sign-off holds registers on port paths to
+50 ps about the mean. Then ``core_clk`` is balanced, within 10 ps at SS:
+the top's registers against the partitions' flops, that is a partition
+pin's arrival plus the partition's own pin-to-flop latency
+(``TOP_SUBC_LATENCY``). When the flops come later, the register tree waits
+behind a delay chain; each partition branch then gets a chain until its pin
+leads the top's registers by that latency. ``axi_clk`` is delayed until its
+registers in the register file meet ``core_clk``'s there, where the two
+clocks cross.
+
+SRAM clocks. Each line's clock gate (an ``ICGx1``) leaves the register net
+before the tree is built: the tree builder would put the SRAMs on a macro
+tree with the partitions, and a gate on a leaf would clock its SRAMs after
+the line's registers. The gate drives a buffer beside it, which drives a
+buffer beside each of its SRAMs' clock pins, since the gate is too weak for
+the wires to both SRAMs. The gate comes back on a branch of its own from the
+root, delayed until its SRAMs' clock pins lead the line's registers by
+``SRAM_CLOCK_LEAD``.
+
+Lane clocks. Each ``lane_clk<k>`` port drives its partition's pin through
+one driver beside the port; the top has no sink of its own on them.
+
+Net names. Every buffer that the stage inserts drives a net named apart
+from it (a ``clock_level`` buffer drives a ``clock_level_net`` net). A SPEF reader takes a
+net's node ``NAME:0`` for a pin of an instance of the same name and drops
+the net's parasitics (STA-1652). Stage 9 renames any net that still shares
+an instance's name and writes the count to its log; it should find none.
+
+Cells moved before legalization. Before each detailed placement of stages 7
+and 8.1, cells in the notch go to its nearest face, and cells over a macro
+to the nearest side of that macro that faces the core; stage 8.3 moves its
+new cells off the macros. ``repair_design`` can put a long wire's buffer on
+the straight line from its driver to its load, over a partition, and from
+there the nearest row lies beyond the detailed placer's reach: run m3-r1
+stopped in stage 7 with DPL-0036 on such a buffer over ``u_sc2``.
+
+ECO rounds
+^^^^^^^^^^
+
+Stage 8.3 repairs the routed top on extracted parasitics, in rounds. make
+runs each round in an OpenROAD session of its own (target
+``top-eco-round``), on the database of the round before: at most three
+rounds of repair, then a last session that only measures. A round:
+
+#. extracts its input in a session of its own (extraction drops the
+   router's patches from the database in memory) and reads the SPEF at SS
+   and FF, with the SDC as after the tree;
+#. counts what fails: setup at SS under ``TOP_ECO_SETUP_MARGIN``, hold at
+   FF under ``TOP_ECO_HOLD_MARGIN``, and pins over their slew or
+   capacitance limit at either corner; when nothing fails, it writes
+   ``8_3_eco.clean`` and make stops there;
+#. removes the fill and, inside an incremental global route, runs
+   ``repair_design``, setup repair and hold repair;
+#. locks every cell that was placed before, moves the new and resized
+   cells off the macros and legalizes them alone;
+#. destroys the wires of every net whose pins changed or moved, ends the
+   incremental global route, routes in detail (at most 64 iterations) and
+   fills again; markers left stop the stage, with the database kept as
+   ``8_3_eco_markers.odb``.
+
+The last round's database becomes ``8_3_eco.odb``. When the measuring
+session still finds a failure, its report says so and the stage ends
+without error: sign-off judges what is left.
+
+A round's buffers and reroutes change what the next extraction reads: in
+run m3-eco a slew repair cost a ``core_clk`` path setup that only the next
+extraction showed, hence rounds while anything fails. A second incremental
+global route in one session stopped with RSZ-0074 in the same run, hence a
+session a round. Only the new and resized cells move, so that the rest of
+the layout keeps its wires and only the changed nets are routed again.
+Routed wires can take a net over its slew limit at FF, where the Liberty
+limit is tightest, which is why each round runs ``repair_design`` first.
+
+Settings
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Corners in a session
+     - SS and FF (stages 7, 8.1, 8.3); SS, TT and FF (stage 9)
+     - hold is repaired at FF while setup binds at SS; no generated clock
+       exists at this level, so nothing mixes the corners' latencies
+   * - ``TOP_SUBC_LATENCY``
+     - ``view``
+     - the partitions' pin-to-flop latency of ``core_clk`` (ps) that the
+       top's registers are balanced to; ``view`` reads it from the slow
+       view, midway between its minimum and maximum clock tree path (a view
+       with ideal clocks gives 0)
+   * - ``SRAM_CLOCK_LEAD``
+     - 40 ps
+     - the SRAM's 50 ps hold on its inputs; its read and write ports have
+       setup to spare
+   * - Clock cells
+     - tree ``BUFx4``, ``BUFx8``, ``BUFx12``, root ``BUFx12``; trunk
+       ``BUFx16f``; branch drivers ``BUFx12f`` to ``BUFx24`` by load; delay
+       chains ``BUFx4f``; SRAM clocks ``BUFx12f``; all LVT
+     - LVT, as the flops; an SRAM clock pin takes 25 fF, and a ``BUFx4``
+       gave 161 ps of slew on a pair
+   * - Electrical repair (stages 7 and 8.1)
+     - ``repair_design`` with ``scan_en`` and ``test_mode`` free, wires
+       over 100 um buffered, 10% slew and capacitance margin
+     - case analysis holds the test controls, and ``repair_design`` leaves
+       a constant net as it is, while sign-off times every net; a long
+       wire's slew at its far pin escapes ``repair_design``'s own measure;
+       the margin covers the move from estimated to extracted wires (run
+       m3-r1b: a net that met its slew limit at global route was over it at
+       FF after routing)
+   * - Tie cells
+     - one for each load, beside it
+     - sign-off times a constant net like any other
+   * - ``TOP_HOLD_MARGIN``
+     - 15 ps (stages 7 and 8.1)
+     - the move to extracted parasitics and flat timing
+   * - ``TOP_SETUP_MARGIN``
+     - 10 ps (stage 8.1; stage 7 repairs setup without margin)
+     - the move to extracted parasitics and the partitions' flops behind
+       their views (the global route script; ``top_back.mk`` gives no
+       reason)
+   * - ``TOP_ECO_SETUP_MARGIN``, ``TOP_ECO_HOLD_MARGIN``
+     - 12 ps, 8 ps
+     - what separates the flow's extracted timing from sign-off's, which
+       extracts afresh and times one corner a session
+   * - ECO rounds
+     - three of repair at most, then one that measures
+     - each repair changes what the next extraction reads
+   * - Cells off the notch and the macros
+     - before each legalization
+     - DPL-0036 in run m3-r1
+   * - Global-route capacity
+     - 0.25 less on M2 to M7
+     - the platform's figure
+   * - Port nets
+     - the tree's non-default rule cleared (stage 8.2)
+     - ``axi_clk``'s pin stands 24 nm from ``core_clk``'s on M5, where
+       double spacing cannot be kept
+   * - Fill, write order in stage 9, extraction, use map tile
+     - as in the partition's back end
+     - the same
+   * - GDS
+     - the kit's cells; the partition's layout from ``SUBC_FINAL_GDS`` in
+       each ``cpr_subc`` cell; the SRAM's cell empty
+     - the SRAM's LEF has no layout behind it, so it stays a black box to
+       sign-off
+
+Results
+^^^^^^^
+
+The figures of the back end and of both levels' sign-off, from ``make
+signoff`` on an empty build, are in the Milestone 3 run record.
+
 Open items
 ~~~~~~~~~~
 
-* Clock tree, hold repair, routing and the routed checks are not run yet;
-  the SRAMs' clock pins are to be taken off the tree builder's macro tree
-  before it runs and hung on the register tree after, and the GDS merge must
-  allow the SRAM's empty cell.
-* Corridor c1 carries 272 pins in 10 um on M3 and M5; its global routing is
-  not yet seen.
 * pdngen also makes small supply pin shapes where the M1, M2, M6 and M8
   straps meet the die's edge, beside the M9 pins that were asked for.
-* The power grid's drop is not analysed yet, and no supply source points are
-  set.
+* The ECO stage ends without error when its measuring session still finds
+  a failure; only sign-off then shows it.
+* The back end's sessions load SS and FF together, so its FF figures carry
+  the kit's Liberty mismatch (STA-1111) that the partition's open items
+  describe; sign-off times one corner a session and is the reference.
+* The SRAM has no layout: its GDS cell stays empty, and the layout checks
+  see it as a black box.
+* The clock tree script gives no reason for its sink clusters (at most 20
+  sinks within 40 um), its balance tolerance or the distance (25 um)
+  beyond which a tree buffer is moved to its loads.
