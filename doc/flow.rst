@@ -1424,7 +1424,7 @@ Settings
        a constant net as it is, while sign-off times every net; a long
        wire's slew at its far pin escapes ``repair_design``'s own measure;
        the margin covers the move from estimated to extracted wires (run
-       m3-r1b: a net that met its slew limit at global route was over it at
+       m3-r1: a net that met its slew limit at global route was over it at
        FF after routing)
    * - Tie cells
      - one for each load, beside it
