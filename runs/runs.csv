@@ -14,3 +14,11 @@ m2-top-route,2026-12-22,333ebed,cpr_top,make -C flow top-back TOP_BACK_REUSE_PLA
 m2-top-signoff,2026-12-22,333ebed,cpr_top,signoff run signoff/cpr_top.toml -j 8 -D subc_views=build/subc/views_final --record --out build/top/so_full,full sign-off,13.5 (SS),0,4.3 (FF),0,0,2437.4 cells,SIGNOFF PASS 29 checks; levels: partition run PASS; IR 1.64%; 91.4 mW (partitions 4 x 17.07 and SRAMs 8 x 1.5 as macro power); skew 40.1 ps; coverage 99.4/96.2%; mutants 90/90%; 14 min 33 s
 m2-flat,2026-12-22,333ebed,cpr_top+cpr_subc,make -C flow flat-timing,flat timing,15.5 axi (SS),0,1.2 core (FF u_sc1 rotator input),,,,core_clk flat insertion 504.3 ps and skew 54.0 ps at SS; every clock within 595/100 ps; FLAT TIMING PASS; 761 s of sta sessions
 m2-checks,2026-12-22,333ebed,cpr_top+cpr_subc,make -k -C flow checks-slvt checks-util checks-gray checks-channels checks-scan checks-scan-top checks-reset checks-ir,own checks,,,,,,,routed data: SLVT 18.4% / 15.9%; util 57.8%; Gray delay 121.9 ps spread 30.6 ps; channels <= 10.032 um; scan flush pass at both levels; reset X pass at both levels; flat IR VDD 2.144% VSS 2.112% (u_sc2); all PASS
+m3-stamps,2026-12-22,463cfc3,cpr_subc,make -C flow subc-synth (scratch build),synthesis,,,,,,,stage stamps: touching every input of stage 1 starts nothing; SUBC_EB_DEPTH=10 starts it; runs/m3/stamps.txt
+m3-r1,2026-12-22,463cfc3 then e5f82f3 to 936f944,cpr_top+cpr_subc,make signoff (empty build); the top again from stage 7 on the same build,full sign-off,83.1 subc / 14.3 top (SS),0,6.6 subc / 9.2 top (FF); flat 7.9,0,0,,partition SIGNOFF PASS; top stopped in stage 7 (DPL-0036) then SIGNOFF FAIL on electrical (14 pins over 320 ps slew at FF); --record with --release refused; flat timing and own checks pass; ECO slack equal to sign-off's; 0 STA-1652
+m3-r2,2026-12-22,936f944,cpr_subc,make signoff (empty build),partition GDS,,,,,,,stopped after the partition; its synthesized netlist and placed and final DEF equal m3-r1's byte for byte
+m3-eco,2026-12-22,a707aa5 and 7d72c1d,cpr_top,top ECO stage on m3-r1's routed top (scratch folder),ECO,14.4 (SS),0,9.3 (FF),,0,,one-session loop stopped with RSZ-0074 in round 2; a session a round: slew cleared in round 1 (setup -13.7) and setup +14.4 after round 2
+m3-top-function,2026-12-22,34866b7,cpr_top,signoff run signoff/cpr_top.toml --only design,bench,coverage,mutants,function,,,,,,,11 runs pass; lines 99.4% branches 96.2%; mutants 96.7% all / 95% control; survivors 22 and 97
+m3-handoff-dev,2026-12-22,a707aa5,cpr_top,make -C flow handoff handoff-check on the milestone 2 build,hand-off views,,,,,,,arc check found partition outputs 13 ps late in the views (output load counted twice); fixed in the partition's stage 10
+m3-signoff,2026-12-23,7d72c1d,cpr_top+cpr_subc,make signoff (empty build),full sign-off,83.1 subc / 13.7 top (SS),0,6.6 subc / 8.9 top (FF); flat 7.9,0,0,4414.3 subc / 2478.2 top cells um2,MAKE SIGNOFF PASS; SIGNOFF PASS at both levels (34 checks each); flat insertion 495.1 ps skew 48.7 ps; every own check passes; ECO 2 rounds; 0 STA-1652; partition 27 min top 34 min; runs/m3
+m3-handoff,2026-12-23,7d72c1d,cpr_top,make handoff on the m3-signoff build,hand-off views,,,,,,,views built; arc check 1 miss: scan_out[0] clock-to-output SS fall model 515.0 ps flat 523.9 ps (tolerance 8 ps); bad cases fail as they must; route test of the abstract passes
