@@ -52,7 +52,7 @@ Plan review, first round
        reset; continuity load on a master change.
      - gate-level simulation; partition ``master_load``; top
        ``master_change``
-     - closed: ``master_load``, ``master_change`` pass at eba0a9c; gate-level simulation passes at both levels, synthesized and placed netlists, random and all-ones initial states (``signoff run --only gatesim``: partition 18 of 18 on m1-subc-place, top 16 of 16 on m2-top-place)
+     - closed: ``master_load``, ``master_change`` pass at eba0a9c; gate-level simulation passes at both levels, synthesized and placed netlists, random and all-ones initial states (``signoff run --only gatesim``: partition 18 of 18 on m1-subc-place, top 16 of 16 on m2-top-place); on the routed netlists in run m3-signoff, partition 20 of 20 and top 22 of 22
    * - R5
      - After reset, enable or a D_k increase the line reads unwritten words.
      - high
@@ -76,9 +76,8 @@ Plan review, first round
        each line's gate.
      - own flat timing script on both levels' routed netlists and
        parasitics (``make -C flow flat-timing``)
-     - closed: run m2-flat, core_clk flat insertion 504.3 ps and skew 54.0 ps
-       at SS (limits 595 and 100); the partitions' flops arrive inside the
-       top registers' spread
+     - closed: run m2-flat; renewed by run m3-signoff, core_clk flat
+       insertion 495.1 ps and skew 48.7 ps at SS (limits 595 and 100)
    * - R8
      - The west arm was wider than S/2; P0's SRAMs had no site.
      - medium
@@ -86,20 +85,18 @@ Plan review, first round
        spine and in c2; S from S = 3h + b + n and S/2 = w + Wp + Sp.
      - floorplan report script; top global route
      - closed: floorplan check clean in m1-top-place and on the routed top;
-       top global route with no overflow on any layer in m2-top-route
+       top global route with no overflow on any layer in m2-top-route and
+       again in m3-signoff
    * - R9
      - A 3% drop at each level adds up; the SRAM Liberty counts 5.4 mW where
        1.5 mW is specified.
      - medium
      - Drop split 1.0% partition, 2.0% top; a power-free copy of the SRAM
        Liberty at run time.
-     - ``signoff run`` ir at both levels; own flat sum
-       (``make -C flow checks-ir``)
-     - closed: partition 0.53%, top 1.64%, flat 2.14% on VDD at u_sc2
-       (runs m2-subc-signoff, m2-top-signoff, m2-checks). The sign-off
-       command refuses a bar tighter than the locked 3% in a level's
-       configuration, so the 1.0% and 2.0% shares are judged by the own
-       script
+     - ``signoff run`` ir at both levels against the locked shares; own
+       flat sum (``make -C flow checks-ir``)
+     - closed: run m3-signoff, partition 0.52% (bar 1.0%), top 1.65% (bar
+       2.0%), flat 2.17% on VDD at u_sc2 (bar 3%)
    * - R10
      - The size ceilings looked larger than sign-off allows.
      - none
@@ -164,10 +161,10 @@ Plan review, second round
        drawn at its M6 supply pins, and its total is checked against the
        flat total.
      - top IR run
-     - closed: run m2-top-signoff counts each partition's workload power
-       (17.07 mW from m2-subc-signoff) and each SRAM's 1.5 mW as macro
-       power, 80.4 of the run's 91.4 mW; its worst drop lies at u_sc2's
-       pins
+     - closed: run m2-top-signoff; renewed by run m3-signoff, which counts
+       each partition's workload power (17.18 mW) and each SRAM's 1.5 mW as
+       macro power, 80.9 of the run's 91.9 mW; its worst drop lies at
+       u_sc2's pins
 
 Findings during design
 ----------------------

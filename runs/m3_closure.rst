@@ -154,3 +154,82 @@ Violations by class
    * - setup, capacitance, fanout, DRC, antenna, IR, port budgets
      - none in m3-r1
      - 
+
+Results
+-------
+
+Run m3-signoff is ``make signoff`` from an empty build at 7d72c1d, on a
+clean clone: 100 minutes in all (partition flow 27, top flow 34, partition
+sign-off 5, top sign-off 15, flat timing 13, own checks 3). Its summary
+ends MAKE SIGNOFF PASS (``runs/m3/summary.txt``).
+
+.. list-table:: Run m3-signoff
+   :header-rows: 1
+
+   * - Figure
+     - cpr_subc
+     - cpr_top
+     - flat
+   * - verdict
+     - SIGNOFF PASS, 34 checks
+     - SIGNOFF PASS, 34 checks
+     - FLAT TIMING PASS
+   * - setup, SS, func / shift
+     - +83.1 / +501.9 ps
+     - +13.7 / +225.5 ps
+     - +13.7 ps
+   * - hold, FF, func / shift
+     - +6.6 / +6.6 ps
+     - +8.9 / +8.9 ps
+     - +7.9 ps
+   * - core_clk insertion, skew
+     - 179.9 ps, 21.0 ps
+     - 450.3 ps, 35.2 ps
+     - 495.1 ps, 48.7 ps at SS
+   * - static IR drop
+     - 0.52%
+     - 1.65%
+     - 2.17% (VDD, ``u_sc2``)
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+     - 
+   * - power (workload, TT)
+     - 17.18 mW
+     - 91.9 mW
+     - 
+
+The top's ECO took two sessions: the first read setup -19.4 ps at SS on a
+lane path and 12 pins over their slew limit, and repaired them; the second
+found nothing failing. Its last figures (setup +13.7 ps, hold +8.9 ps) equal
+sign-off's, and no round's log holds STA-1652. Global route ended with no
+overflow at either level.
+
+.. list-table:: Pictures and excerpts (``runs/m3``, written by ``scripts/run_excerpts.py``)
+   :header-rows: 1
+
+   * - File
+     - Shows
+   * - ``cpr_subc_{place,clock,routing}.png``, ``cpr_top_{place,clock,routing}.png``
+     - each level's cells, clock trees, and routing with its use
+   * - ``cpr_subc_worst_paths.txt``, ``cpr_top_worst_paths.txt``
+     - the worst setup path at SS and hold path at FF of each level, from
+       sign-off
+   * - ``flat_timing.txt``, ``flat_hold_FF.txt``
+     - flat slack, clock insertion and skew by clock; the worst 20 flat hold
+       endpoints of each clock at FF
+   * - ``congestion.txt``
+     - each level's last global-route congestion table
+   * - ``cpr_top_eco.txt``
+     - the ECO rounds
+   * - ``utilization.txt``, ``cpr_subc_signoff.txt``, ``cpr_top_signoff.txt``,
+       ``summary.txt``
+     - utilization and SLVT share; each check's verdict; the summary table
+
+.. image:: m3/cpr_top_routing.png
+   :width: 100%
+
+The flat hold figure moved from +1.2 ps (milestone 2) to +7.9 ps. The
+worst flat hold endpoints are now scan inputs inside the partitions, which
+the partition's own 10 ps repair margin sets; the partitions' core inputs
+from the top's flops no longer appear among them.
