@@ -216,7 +216,7 @@ on every clock: it is all the margin a hold check keeps for errors of the
 views, and a model's clock-to-output arc serves your hold checks as well as
 your setup checks.
 
-.. list-table:: Model against flat, run m2-handoff (SS, rising edge; worst
+.. list-table:: Model against flat, run m3-handoff (SS, rising edge; worst
    difference over the corners and edges)
    :header-rows: 1
 
@@ -225,51 +225,51 @@ your setup checks.
      - Flat ps
      - Worst difference ps
    * - setup ``lane0_data[0]`` to lane_clk0
-     - 16.4
-     - 18.1
-     - -1.7 (SS)
+     - 15.9
+     - 17.3
+     - -1.3 (SS)
    * - hold ``lane0_data[0]`` to lane_clk0
+     - 7.2
      - 6.7
-     - 5.9
-     - +0.8 (SS)
+     - +0.4 (SS)
    * - setup ``lane3_valid`` to lane_clk3
-     - 1.9
-     - 1.2
-     - +1.6 (TT, fall)
+     - 1.3
+     - 0.1
+     - +2.0 (TT, fall)
    * - setup ``s_axi_wdata[0]`` to axi_clk
-     - -176.7
-     - -176.7
+     - -150.6
+     - -150.6
      - 0.0
    * - hold ``s_axi_wdata[0]`` to axi_clk
-     - 212.9
-     - 212.9
+     - 185.4
+     - 185.4
      - 0.0
    * - core_clk to ``out0_data[0]``
-     - 553.5
-     - 554.6
+     - 543.0
+     - 544.2
      - -1.2 (SS)
    * - axi_clk to ``s_axi_rdata[0]``
-     - 721.2
-     - 722.8
+     - 722.6
+     - 724.2
      - -1.6 (SS)
    * - lane_clk0 to ``scan_out[0]``
-     - 411.9
-     - 400.4
-     - +11.5 (SS): FAIL, and +8.4 at TT
+     - 512.6
+     - 519.7
+     - -8.9 (SS, fall: 515.0 against 523.9): FAIL
    * - core_clk min / max clock tree path
-     - 380.4 / 465.4
-     - 380.4 / 469.2
-     - -3.7 (SS, max)
+     - 366.6 / 456.9
+     - 366.6 / 460.4
+     - -3.6 (SS, max)
    * - lane_clk0 min / max clock tree path
-     - 106.2 / 124.3
-     - 108.5 / 126.9
+     - 106.0 / 124.2
+     - 108.4 / 126.8
      - -2.6 (SS, max)
 
-Run m2-handoff is ``make -C flow handoff handoff-check handoff-check-bad
-handoff-check-lef handoff-check-lef-bad`` on the milestone 2 routed build
-(the databases of runs m2-subc-route and m2-top-route). It ends in
-``HANDOFF CHECK FAIL`` with the two ``scan_out[0]`` misses; the route test
-passes, and both bad cases fail as they must.
+Run m3-handoff is ``make handoff`` on the build of run m3-signoff. It ends
+in ``HANDOFF CHECK FAIL`` with the one ``scan_out[0]`` miss above; the route
+test passes, and both bad cases fail as they must. An earlier run on the
+milestone 2 build (m3-handoff-dev) found that the partition's views counted
+the 5 fF output load twice; the views are now written without it.
 
 The AXI arcs lie in the top alone: model and flat time the same netlist and
 SPEF, so they test how the model is written and read, not the partition's
@@ -283,20 +283,11 @@ passes in ``handoff-check``'s own report.
 Limits and open items
 ---------------------
 
-* ``scan_out[0]`` misses the tolerance (run m2-handoff). Its path leaves
-  partition ``u_sc0`` through the partition's view, whose output tables
-  count the 5 fF load twice, as the top model did before its correction:
-  ``flow/scripts/subc/10_views.tcl`` reads the SPEF before the constraints
-  set the load (``out_data[0]`` at SS: 395.3 ps in the partition alone at
-  5 fF, about 408 ps in the view). A trial with the partition's views
-  written with the load set to 0 before the SPEF moves the same arc to
-  -8.6 ps (SS, fall): the model is then early, from the view's scalar
-  boundary before a long top wire, and still outside 8 ps. The fix of the
-  partition's views is open, and after it the arc is to be measured again.
-  The top's own timing on the partition's views, sign-off's included, sees
-  every partition output about 13 ps late at SS: pessimistic for setup,
-  optimistic for hold. Flat timing, on the partition's own gates, is not
-  affected.
+* ``scan_out[0]`` misses the tolerance by 0.9 ps (run m3-handoff): the
+  model is early. Its path leaves partition ``u_sc0`` through the
+  partition's view, whose scalar boundary meets a long top wire to the
+  port; the flat run times the partition's real output stage into that
+  wire. The miss stands; no tolerance was widened.
 * The check compares nine arcs of 1,071 pins; the others are written by the
   same tool from the same session.
 * The models are of mode func only.

@@ -9,10 +9,10 @@ function is in the Greenfinch-CPR specification.
 
 Every figure that a run measured stands in a table with the run's name (the
 project's run table gives each run's command and commit). The figures here
-are those of the milestone 2 runs: m2-top-route (the routed top),
-m2-top-signoff (its ``signoff run``), m2-flat (flat timing of both levels)
-and m2-checks (the own measurement scripts). Coordinates are in um from the
-die's southwest corner.
+are those of run m3-signoff, ``make signoff`` from an empty build: its steps
+route both levels, run ``signoff run`` on each, time both levels flat and run
+the own measurement scripts, all on the same layout. Coordinates are in um
+from the die's southwest corner.
 
 
 Outline and pins
@@ -25,7 +25,7 @@ The four partitions ``u_sc0`` to ``u_sc3`` are hard macros, two up the west
 arm and two along the south arm, each with its pair of delay-line SRAMs
 beside its delay-line pins (Greenfinch-CPR top floorplan, section Macros).
 
-.. table:: Outline (run m2-top-route, ``9_final.def``)
+.. table:: Outline (run m3-signoff, ``9_final.def``)
 
    ===============================  =================================================================================
    Item                             Value
@@ -43,7 +43,7 @@ beside its delay-line pins (Greenfinch-CPR top floorplan, section Macros).
 Inputs, the AXI port and the test pins enter on the west and south edges;
 the corrected symbols leave on the notch's two faces, next to the decoder.
 
-.. table:: Pins by edge (run m2-top-route, ``9_final.def``; span of the pin centres)
+.. table:: Pins by edge (run m3-signoff, ``9_final.def``; span of the pin centres)
 
    ================================================================  ========  ============  ======  ======================================
    Ports                                                             Pins      Edge          Layer   Span
@@ -98,17 +98,17 @@ driven by a ``BUFx4_ASAP7_75t_R``, with the 5% derates, over flops and
 latches; the SRAMs' clock pins are left out (Figures on the SRAM's typical
 view).
 
-.. table:: Insertion delay from each clock pin, ps (run m2-flat)
+.. table:: Insertion delay from each clock pin, ps (run m3-signoff, flat timing)
 
    =============  ======  ======  ======  ======  =======  =======
    Clock          SS min  SS max  FF min  FF max  Skew SS  Skew FF
    =============  ======  ======  ======  ======  =======  =======
-   ``core_clk``   388.2   504.3   249.1   329.1   54.0     40.5
-   ``axi_clk``    411.7   491.1   237.6   286.0   20.1     15.7
-   ``lane_clk0``  111.5   144.1   66.0    86.0    12.4     8.9
-   ``lane_clk1``  112.1   144.8   66.4    86.3    12.4     8.9
-   ``lane_clk2``  118.1   151.6   71.2    91.9    12.4     8.9
-   ``lane_clk3``  118.4   151.9   71.3    92.0    12.4     8.9
+   ``core_clk``   385.3   495.1   245.9   316.4   48.7     32.4
+   ``axi_clk``    410.8   493.5   239.6   286.7   23.5     14.3
+   ``lane_clk0``  111.3   144.1   66.0    85.9    12.5     8.9
+   ``lane_clk1``  111.6   144.3   66.1    86.0    12.5     8.9
+   ``lane_clk2``  117.2   150.6   70.0    90.4    12.5     8.9
+   ``lane_clk3``  119.2   152.9   71.9    92.7    12.5     8.9
    =============  ======  ======  ======  ======  =======  =======
 
 
@@ -194,20 +194,20 @@ than that arrival, so your wire and the decoder's own margin carry its hold.
 A heavier load than the budget's slows the ports' last buffers beyond what
 was timed.
 
-.. table:: Clock arrival and port slack (run m2-top-signoff)
+.. table:: Clock arrival and port slack (run m3-signoff, ``signoff run`` of the top)
 
    ====================================================  ==============================================================
    Figure                                                Value
    ====================================================  ==============================================================
-   mean ``core_clk`` arrival at the top's own registers  441.3, 338.2, 279.4 ps at SS, TT, FF
-   mean ``axi_clk`` arrival at them                      451.8, 332.7, 263.6 ps at SS, TT, FF
-   ``out<k>_*``: setup (SS), hold (FF)                   +33.0 ps (``out1_data[61]``), +39.6 ps (``out1_data[5]``)
-   ``lane<k>_*``: setup (SS), hold (FF)                  +462.3 ps (``lane2_data[108]``), +40.5 ps (``lane1_data[73]``)
-   ``s_axi_*`` inputs: setup (SS), hold (FF)             +15.5 ps (``s_axi_araddr[5]``), +12.4 ps (``s_axi_arvalid``)
-   ``s_axi_*`` outputs: setup (SS), hold (FF)            +607.0 ps (``s_axi_rdata[17]``), +50.6 ps (``s_axi_arready``)
-   ``scan_out`` setup (SS), in shift and in function     +5,413.5 ps and +13.5 ps (``scan_out[15]``)
-   ``scan_in`` hold (FF), both modes                     +10.1 ps (``scan_in[10]``)
-   ``rst_n`` to the top's synchronizers, recovery (SS)   +749.7 ps
+   mean ``core_clk`` arrival at the top's own registers  431.9, 329.9, 272.0 ps at SS, TT, FF
+   mean ``axi_clk`` arrival at them                      450.3, 331.8, 263.3 ps at SS, TT, FF
+   ``out<k>_*``: setup (SS), hold (FF)                   +44.7 ps (``out2_data[81]``), +40.4 ps (``out3_data[65]``)
+   ``lane<k>_*``: setup (SS), hold (FF)                  +460.8 ps (``lane2_data[104]``), +40.2 ps (``lane3_data[19]``)
+   ``s_axi_*`` inputs: setup (SS), hold (FF)             +49.5 ps (``s_axi_araddr[5]``), +18.7 ps (``s_axi_wdata[6]``)
+   ``s_axi_*`` outputs: setup (SS), hold (FF)            +616.7 ps (``s_axi_rdata[1]``), +42.3 ps (``s_axi_arready``)
+   ``scan_out`` setup (SS), in shift and in function     +5,417.3 ps and +17.3 ps (``scan_out[0]``)
+   ``scan_in`` hold (FF), both modes                     +19.7 ps (``scan_in[20]``)
+   ``rst_n`` to the top's synchronizers, recovery (SS)   +796.5 ps
    ====================================================  ==============================================================
 
 
@@ -220,7 +220,7 @@ M9 strap of both rails, along its length as far as you can: the block's IR
 run held every M9 strap at the ideal supply, so your drop counts up to the
 straps.
 
-.. table:: Top supply layers (run m2-top-route, ``9_final.def``)
+.. table:: Top supply layers (run m3-signoff, ``9_final.def``)
 
    ========  ===================  ===============  ==========================================================
    Layer     Straps               Width, pitch     Where
@@ -244,15 +244,15 @@ supply to the straps.
 
 .. table:: Power and IR drop (the kit's nominal supply, 0.7 V)
 
-   =================================================  ==============================================================  ==============
-   Figure                                             Value                                                           Run
-   =================================================  ==============================================================  ==============
-   power, workload at TT                              91.4 mW, about 131 mA; of it 80.4 mW in the partitions and      m2-top-signoff
+   =================================================  ================================================================  ===============
+   Figure                                             Value                                                             Run
+   =================================================  ================================================================  ===============
+   power, workload at TT                              91.9 mW, about 131 mA; of it 80.9 mW in the partitions and        m3-signoff
                                                       SRAMs, each SRAM at the specification's 1.5 mW, not the kit's
-   top's own drop, from the M9 straps                 ``VDD`` 1.64% (11.5 mV), ``VSS`` 1.58% (11.1 mV), at ``u_sc2``  m2-top-signoff
-   block's drop, top and partition summed flat        ``VDD`` 2.144%, ``VSS`` 2.112%, at ``u_sc2``                    m2-checks
-   left to the chip: the limit less the block's drop  ``VDD`` 0.856% (6.0 mV), ``VSS`` 0.888% (6.2 mV)                from m2-checks
-   =================================================  ==============================================================  ==============
+   top's own drop, from the M9 straps                 ``VDD`` 1.649% (11.5 mV), ``VSS`` 1.589% (11.1 mV), at ``u_sc2``  m3-signoff
+   block's drop, top and partition summed flat        ``VDD`` 2.169%, ``VSS`` 2.099%, at ``u_sc2``                      m3-signoff
+   left to the chip: the limit less the block's drop  ``VDD`` 0.831% (5.8 mV), ``VSS`` 0.901% (6.3 mV)                  from m3-signoff
+   =================================================  ================================================================  ===============
 
 
 Scan
@@ -265,7 +265,7 @@ flops. Only the reset synchronizers' flops, four in the top and four in each
 partition, are outside the chains. The kit's scan flops have an inverted
 output only, so a chain of odd length returns its data inverted.
 
-.. table:: Scan chains (run m2-checks, scan flush of the routed netlists)
+.. table:: Scan chains (run m3-signoff, scan flush of the routed netlists)
 
    =============================  ==============================  =====  =========
    Chains                         Clock                           Flops  Inverting
@@ -298,9 +298,9 @@ own paths and clock pins do:
    ============================================  ================================================  ==============
    Figure                                        Value                                             Run
    ============================================  ================================================  ==============
-   worst setup of a path to or from an SRAM, SS  +524.7 ps (``u_dl0.ram_lo.sram``, write enable)   m2-top-signoff
-   worst hold of a path to or from an SRAM, FF   +8.9 ps (``u_dl1.ram_hi.sram``, write data)       m2-top-signoff
-   SRAM clock pins' arrival from ``core_clk``    370.1 to 442.3 ps at SS, 230.3 to 272.2 ps at FF  m2-flat
+   worst setup of a path to or from an SRAM, SS  +522.5 ps (``u_dl0.ram_lo.sram``, write enable)   m3-signoff
+   worst hold of a path to or from an SRAM, FF   +8.9 ps (``u_dl1.ram_lo.sram``, write data)       m3-signoff
+   SRAM clock pins' arrival from ``core_clk``    357.1 to 450.9 ps at SS, 220.4 to 272.9 ps at FF  m3-signoff
    ============================================  ================================================  ==============
 
 The hand-off timing models mark each arc whose path crosses an SRAM as an
@@ -341,7 +341,7 @@ Hand-off files
 --------------
 
 ``make handoff`` writes the files below into ``build/handoff``; how each is
-made and checked is in the Greenfinch-CPR hand-off document.
+made and checked is in the Greenfinch-CPR hand-off views.
 
 .. table:: Hand-off files (``build/handoff``)
 
@@ -356,3 +356,11 @@ made and checked is in the Greenfinch-CPR hand-off document.
    ``cpr_top_func.sdc``, ``cpr_top_shift.sdc``   the constraints of each mode as sign-off reads them; the partition's
                                                  ``cpr_subc_func.sdc`` and ``cpr_subc_shift.sdc`` beside them
    ============================================  =====================================================================
+
+Run m3-handoff wrote these files from the build of run m3-signoff. Its check
+of the timing models against flat timing missed once, and the miss stands:
+the SS model's ``lane_clk0`` to ``scan_out[0]`` clock-to-output arc, falling
+edge, gives 515.0 ps against 523.9 ps in flat timing, 8.9 ps early against a
+tolerance of 8 ps (Greenfinch-CPR hand-off views, section The check of the
+models). The model is optimistic for your setup check on ``scan_out[0]``:
+add the difference, or time that port on the netlists and parasitics.

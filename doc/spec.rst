@@ -14,9 +14,9 @@ The block ``cpr_top`` contains four hardened copies of the subcarrier partition
 ``u_bc``, the deskew coordinator ``u_dsk`` and the AXI4-Lite register file
 ``u_regs``.
 
-The figures in this document that are derived (sizes, budgets) name the run that
-gave them. Everything else is a rule that the RTL, the reference model and the
-testbenches follow exactly.
+The figures in this document that are derived or measured (sizes, budgets, the
+layout as built) name the run that gave them. Everything else is a rule that
+the RTL, the reference model and the testbenches follow exactly.
 
 
 Number formats
@@ -397,6 +397,50 @@ cycle by CMD.APPLY, so MASTER, every D_k, every W_k, the line enables and the
 gains change together (second review case S4). Status returns through
 ``axi_clk`` registers.
 
+Floorplan
+~~~~~~~~~
+
+``cpr_top`` is an L: a square die less its northeast quarter, the notch,
+which the group's FEC decoder takes. Nothing of the block lies in the notch,
+and the outputs leave on its two faces. The partitions are hard macros,
+``u_sc0`` and ``u_sc1`` up the west arm and ``u_sc2`` and ``u_sc3`` along the
+south arm, each with its delay line's two SRAMs beside its delay-line pins.
+The Greenfinch-CPR top floorplan derives the side from the partition's size
+and the channel widths (section Arithmetic) and lists the regions between
+the macros. Utilization, SLVT share and channel widths are under Physical
+targets.
+
+.. list-table:: Floorplan as built (run m3-signoff; um from the die's southwest corner, macro origins)
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - die
+     - 254.880 x 254.880 um; die area 64,963.8 um2, the bounding square with
+       the notch
+     - ``9_final.def``; the top's ``signoff run``
+   * - notch
+     - the northeast quarter, x and y from 127.440 to 254.880 um
+     - ``9_final.def``
+   * - the L
+     - 48,722.9 um2
+     - floorplan check
+   * - partition die
+     - 104.760 x 76.680 um; die area 8,033.0 um2
+     - the partition's ``signoff run``
+   * - partitions
+     - ``u_sc0`` MX at (5.040, 178.176) and ``u_sc1`` MX at (5.040, 91.488);
+       ``u_sc2`` R0 at (10.032, 0) and ``u_sc3`` MY at (145.104, 0)
+     - ``9_final.def``
+   * - SRAMs, 8.360 x 28.000 um
+     - ``u_dl0`` R0 at x = 114.800, ``ram_hi`` at y = 188.544 and ``ram_lo``
+       at 216.576; ``u_dl1`` R0 at x = 114.800, ``ram_hi`` at y = 101.856 and
+       ``ram_lo`` at 129.888; ``u_dl2`` R0 at x = 119.792 and ``u_dl3`` MY at
+       x = 131.744, each with ``ram_lo`` at y = 10.368 and ``ram_hi`` at
+       38.400
+     - ``9_final.def``
+
 
 Clocks, reset and test
 ----------------------
@@ -420,6 +464,66 @@ Clocks, reset and test
      - 2.0 ns, edges aligned with ``core_clk``
      - 10 ns
      - ``u_regs``
+
+The block builds its own clock trees from these pins. Flat timing of both
+levels' routed netlists with their parasitics measures each tree at the
+register clock pins, the SRAMs' aside, from the clock's pin: insertion is the
+least early and the greatest late arrival, skew the spread of the arrivals
+taken midway between early and late. The ``core_clk`` figures stay within the
+limits of Physical targets.
+
+.. list-table:: Flat clock insertion and skew, ps (run m3-signoff)
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - SS skew
+     - FF min
+     - FF max
+     - FF skew
+   * - ``core_clk``
+     - 385.3
+     - 495.1
+     - 48.7
+     - 245.9
+     - 316.4
+     - 32.4
+   * - ``axi_clk``
+     - 410.8
+     - 493.5
+     - 23.5
+     - 239.6
+     - 286.7
+     - 14.3
+   * - ``lane_clk0``
+     - 111.3
+     - 144.1
+     - 12.5
+     - 66.0
+     - 85.9
+     - 8.9
+   * - ``lane_clk1``
+     - 111.6
+     - 144.3
+     - 12.5
+     - 66.1
+     - 86.0
+     - 8.9
+   * - ``lane_clk2``
+     - 117.2
+     - 150.6
+     - 12.5
+     - 70.0
+     - 90.4
+     - 8.9
+   * - ``lane_clk3``
+     - 119.2
+     - 152.9
+     - 12.5
+     - 71.9
+     - 92.7
+     - 8.9
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer in each domain of each level. Only the synchronizers' flip-flops
@@ -446,11 +550,13 @@ Power and IR drop
 
 The static drop limit of 3% of the supply on each rail is shared between the
 levels: 1.0% inside the partition, from its M6 supply pins, and 2.0% in the
-top's grid, from the bumps to the partitions' pins and the top's own cells. An
-own script adds the two figures on the routed design. Each SRAM counts
-1.5 mW with both ports active; the top's runs read a copy of the SRAM's
-Liberty without its power groups, so that the kit's 5.4 mW is not counted
-too.
+top's grid, from its M9 supply straps to the partitions' pins and the top's
+own cells. The top's IR run holds the M9 straps at the ideal supply, so what
+the limit leaves above the block's summed drop is the chip's, from its bumps
+to the straps (Greenfinch-CPR chip integration, section Power). An own script
+adds the two figures on the routed design. Each SRAM counts 1.5 mW with both
+ports active; the top's runs read a copy of the SRAM's Liberty without its
+power groups, so that the kit's 5.4 mW is not counted too.
 
 The top's IR run must draw the partitions' current (second review case S5). A
 partition's abstract and timing model carry no power, so the top's run takes
@@ -464,7 +570,8 @@ Physical targets
 
 The sign-off command judges timing, clocks, IR drop and layout. The targets
 below are measured by the project's own scripts (see the measurement checks
-document and the flat timing document).
+document and the flat timing document); the last column gives the figures of
+the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -472,21 +579,29 @@ document and the flat timing document).
    * - Target
      - Limit
      - Measured on
+     - Measured (run m3-signoff)
    * - SLVT share of cells
      - at most 28% at each level
      - placed and routed databases of both levels
+     - routed: partition 18.2%, top 15.4%
    * - Partition utilization
      - 58% within 3 points (cell area, taps included, over the core area)
      - the partition's database
+     - 58.2%, routed
    * - Plain top channels
      - at most 12 um wide
      - the top's floorplan
+     - widest 10.032 um (c1), routed top
    * - Gray write pointer at each lane crossing
      - path delay at most 800 ps, bit-to-bit arrival spread at most 250 ps
      - the partition's routed database with its parasitics
+     - 122.0 ps (bit 1) and 30.7 ps, at SS
    * - ``core_clk`` flat insertion delay and skew
      - at most 595 ps (trunk 300, partition tree 250, margin 45) and 100 ps
      - flat timing of both levels' routed netlists with their parasitics
+     - 495.1 ps and 48.7 ps, at SS
    * - Static IR drop, flat
      - partition 1.0% plus top 2.0%, at most 3% on each rail
      - the sign-off runs of both levels, summed
+     - ``VDD`` 2.169% (partition 0.520%, top 1.649%), ``VSS`` 2.099%
+       (0.510%, 1.589%), at ``u_sc2``
