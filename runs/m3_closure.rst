@@ -58,8 +58,19 @@ Runs
      - The hand-off views and their checks on the milestone 2 build; the
        arc check found the partition views' doubled output load.
    * - m3-signoff
-     - 75b1d45
+     - 7d72c1d
      - ``make signoff`` from an empty build: the run of record (Results).
+   * - m3-release
+     - 332e73b
+     - ``make release`` on the m3-signoff build, once its recorded figures
+       were committed: SIGNOFF PASS at the release bars at both levels, the
+       record compared (partition 27 checks, top 29 checks passed).
+   * - m3-handoff
+     - 7d72c1d
+     - ``make handoff`` on the m3-signoff build: the views are built, the
+       route test of the abstract passes and both bad cases fail as they
+       must; the arc check misses once (``scan_out[0]``, Greenfinch-CPR
+       hand-off views).
 
 Stage stamps
 ------------

@@ -13,7 +13,9 @@ One `make signoff` from an empty build at commit 7d72c1d (run m3-signoff)
 gives SIGNOFF PASS for the partition `cpr_subc` and for the top `cpr_top`
 (34 checks each, under the locked limits with the IR shares and die area
 goals), and flat timing and every own measurement script pass: the summary
-ends MAKE SIGNOFF PASS (`runs/m3/summary.txt`). The commits after it change
+ends MAKE SIGNOFF PASS (`runs/m3/summary.txt`). `make release` on the same
+build, with its figures committed, passes both levels at the release bars
+(run m3-release). The commits after 7d72c1d change
 records, documents and scripts that no flow stage reads. RTL is frozen at tag
 `rtl-freeze` (see RTL freeze below). The record of the milestone is
 `runs/m3_closure.rst`.
