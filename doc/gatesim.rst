@@ -1,0 +1,363 @@
+Greenfinch-CPR gate-level deskew simulation
+===========================================
+
+This simulation shows, on the routed netlists with their routed delays, that
+every lane tolerates an arrival offset of -(``EB_DEPTH``/2 - 1) to
++(``EB_DEPTH``/2 - 1) = -3 to +3 cycles (Greenfinch-CPR specification,
+section Deskew), and that the deskew holds while the lane clocks move against
+``core_clk``. The top bench's scenario ``skew_ends`` shows the same on the RTL
+(Greenfinch-CPR test plan, section Scenarios); this one runs on the routed
+``cpr_top`` with the routed ``cpr_subc`` in all four instances and no RTL but
+the SRAM model.
+
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make -C flow gatesim-deskew``
+     - every good case below with the SS delays and with the FF delays, four
+       simulations at once; table in ``build/gatesim/deskew/report.txt``,
+       each run's log in ``build/gatesim/deskew/<mode>/<case>.log``
+   * - ``make -C flow gatesim-deskew-bad``
+     - the bad case with the SS delays; passes only when the run fails on
+       the lanes' alignment (exit 1)
+
+Inputs, as make variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``GATESIM_TOP_NETLIST``, ``GATESIM_SUBC_NETLIST``
+     - ``build/top/9_final.v``, ``build/subc/9_final.v``
+   * - ``GATESIM_TOP_SPEF``, ``GATESIM_SUBC_SPEF``
+     - ``build/top/9_final.spef``, ``build/subc/9_final.spef``
+   * - ``GATESIM_SRAM_LIB``
+     - ``build/top/views/fakeregfile_64x64.lib``
+   * - ``GATESIM_MODES``
+     - ``ss,ff``; ``zero`` runs without delays
+   * - ``GATESIM_JOBS``
+     - 4: simulations at once, and the threads of the SDF writer
+   * - ``GATESIM_DIR``
+     - ``build/gatesim``
+
+No target builds its inputs: a missing one stops the run (exit 2). The
+runner ``scripts/gatesim/gatesim.py`` also runs on its own (``--help``). It
+prints a table, one row a run, and exits 0 when every run passes, 1 on any
+miss, 2 when it cannot simulate (a missing tool or file, a failed build, an
+SDF entry it cannot place). A mode's build (SDF, netlists, compile) is kept
+and used again while its inputs hash the same.
+
+
+What runs
+---------
+
+The design is the top's routed netlist, which holds each partition and each
+SRAM as a macro, the partition's routed netlist, copied once for each of
+``u_sc0`` to ``u_sc3``, and the SRAM model ``rtl/macros/fakeregfile_64x64.sv``.
+Cells are the kit's Verilog models (``platforms/asap7/verilog/stdcell``), read
+in place and copied at run time into the build folder: the kit ships them for
+RVT only, so each LVT and SLVT cell is its RVT model renamed. Icarus Verilog
+simulates the whole, about 148,000 cells. ``scan_en`` and ``test_mode`` are
+held at 0.
+
+Delays
+~~~~~~
+
+For each corner, ``sta`` links both netlists into one hierarchy, reads the
+top's SPEF and each copy's SPEF at its instance, and writes one SDF of the
+whole design (``scripts/gatesim/write_sdf.tcl``), as the flat timing script
+links them (Greenfinch-CPR flat timing). A wire that crosses into a
+partition is then one wire from its driver in the top to its load inside the
+copy. The same session reports the arrival of ``core_clk`` and ``axi_clk`` at
+their registers.
+
+Icarus's own ``$sdf_annotate`` cannot read this SDF. It finds no instance
+whose name is an escaped identifier (nearly every flop), no wire that
+crosses into a partition, reads no ``COND`` and misreads ``TIMESCALE 1ps``;
+and it looks each name up with a linear scan of its scope, so that on the
+top's 36,000 instances it had reached line 176,000 of the file's 1.28
+million after 35 minutes. The runner therefore puts the SDF into the
+netlists before they are compiled:
+
+* Escaped names become plain ones (each character other than a letter, a
+  digit or ``_`` becomes ``_``), in the netlists and in the SDF alike; a
+  clash with another name stops the run.
+* Each cell's ``IOPATH`` delays become parameters of its model's paths, one
+  rise and one fall value for each pair of pins. The SDF's conditions and
+  edges of one pair are merged: the largest value at SS, the smallest at FF;
+  of each min:max triple the same.
+* Each ``INTERCONNECT`` delay into a combinational cell is added to that
+  cell's paths from the pin. One into a flop, a clock gate or an SRAM, where
+  it moves the sampling instant, becomes a delay element in front of the
+  pin (``tb/gate/gatesim_timing.sv``).
+* Each SRAM sits behind its clock-to-output delay from the SDF, which the
+  model itself does not have.
+
+The runner checks that every cell and every wire of the SDF found its place.
+Only the wires to the top's output ports are left out (516); the bench
+samples the ports in the middle of their window.
+
+The models keep the kit's function and primitives. Their timing checks, the
+gates that form the checks' conditions and the delayed copies of the inputs
+are left out, since Icarus runs no timing checks; they were most of the
+events in the flops.
+
+Bench
+~~~~~
+
+``tb/gate/cpr_top_gate_tb.sv`` drives the lanes as the RTL bench does. Lane
+cycle n rises its phase after core edge n, the phase being a piecewise
+linear function of the lane word that the model's case gives. Each lane sends
+its words from lane word 180 on (the words before are all invalid), and
+changes its inputs 265 ps after its clock at the pin, inside the
+constraints' 80 ps to 450 ps. The bench works on copies of ``core_clk`` and
+``axi_clk`` delayed by their mean arrival at the registers, against which
+the constraints budget the ports: AXI inputs change and AXI outputs are
+sampled at the falling edge of the delayed ``axi_clk``, symbol outputs are
+sampled 800 ps after the arrival of ``core_clk``. An output that changes
+within 100 ps of a sampling instant fails the run, so that no check depends
+on a race. The registers keep their reset values, which are the cases'
+configuration.
+
+Checks, each failing the run:
+
+* Every output symbol from lane word 290 on, when the first marker rounds
+  are done: the lane's offset is found from its first 32 settled words,
+  then each word's valid flag must equal the lane file's and each of its 16
+  decisions the transmitted symbol of the model's channel, which the
+  model's receiver decides with no error in every case.
+* Alignment, every cycle: word j of lane k leaves D_k - D_m cycles after
+  word j of the master.
+* Marker rounds, after the traffic: STATUS has DSK_DONE and every buffer in
+  RUN, and DSK_DELAY is the model's delay of each lane within one cycle (a
+  lane's words may cross a core cycle earlier or later than in the model,
+  whose clocks are ideal, see Results; the output alignment is exact).
+* Error flags quiet: ERROR is 0 after the traffic (its bits are sticky).
+* No unknown ``out_valid`` after reset.
+
+
+Cases
+-----
+
+Each case is a top scenario of the model (``model/gen_vectors.py``: its
+channel, its ``Top`` run and its files ``lane<k>.hex``, ``tx<k>.hex`` and
+``meta.txt``), written at run time by ``scripts/gatesim/deskew_cases.py``:
+200 data words a lane, master 0, the registers' reset values, laser phase
+noise and noise as in ``skew_ends``. The skew of lane k moves its data and
+markers by that many lane words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Skew of lanes 0 to 3 (cycles)
+     - Lane clock phases (ps after the core edge)
+     - Shows
+   * - ``lane<k>_minus3``, ``lane<k>_plus3`` (eight)
+     - lane k at -3 or +3, the others at 0
+     - 300, 700, 100, 500, held
+     - each lane alone at each end of the range
+   * - ``ends_sweep``
+     - -3, +3, 0, +1
+     - from 500, 500, 200, 800, each moved by one cycle over the checked
+       words, lanes 0 and 2 later, lanes 1 and 3 earlier
+     - two lanes at opposite ends, lane clocks swept over a cycle, as
+       ``skew_ends``
+   * - ``phase0`` to ``phase3``
+     - -3, +3, -3, +3 in ``phase0`` and ``phase2``, +3, -3, +3, -3 in the
+       others
+     - all four at 60, 310, 560 and 810 in the four cases
+     - every lane at both ends, six cycles from the other end, its clock at
+       four phases a quarter cycle apart
+   * - ``bad_minus4`` (bad case)
+     - -4, +3, 0, 0
+     - 300, 700, 100, 500
+     - lanes 0 and 1 seven cycles apart, one past the range; the marker
+       rounds time out with DSK_ERR and the lanes stay misaligned, which
+       must fail
+   * - ``spread0`` to ``spread3`` (past the range)
+     - as ``phase0`` to ``phase3``
+     - lane k at 60 + 250 ((r + k) mod 4) in case r
+     - the ends at different phases: 6.75 cycles from the earliest lane to
+       the latest; run only by name or with ``--cases beyond``
+
+The range is a spread: each round delays every lane to the latest, by at
+most ``EB_DEPTH`` - 2 = 6 cycles. A lane alone at -4 with the others at 0 is
+4 cycles of spread and inside it, so the bad case sets two lanes seven
+apart.
+
+
+Results
+-------
+
+Run m4-gatesim-dev on the milestone 2 routed build: ``make -C flow
+gatesim-deskew`` and ``make -C flow gatesim-deskew-bad`` with the netlists,
+SPEF and SRAM Liberty of that build. Every good case passes with both delay
+sets (26 runs), and the bad case fails as it must. Symbols are those checked
+on the four lanes together; time is each simulation's wall time, four at
+once on a shared machine; the 26 runs took 62 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - DSK_DELAY, lanes 0 to 3: SS / FF (model)
+     - Symbols checked SS / FF
+     - Time SS / FF (s)
+     - Result SS / FF
+   * - ``lane0_minus3``
+     - 3,0,1,0 both (3,0,0,0)
+     - 8752 / 8752
+     - 597 / 495
+     - PASS / PASS
+   * - ``lane0_plus3``
+     - 0,3,4,3 both (0,3,3,3)
+     - 8944 / 8944
+     - 631 / 530
+     - PASS / PASS
+   * - ``lane1_minus3``
+     - 0,3,1,0 both (0,3,0,0)
+     - 8752 / 8752
+     - 539 / 479
+     - PASS / PASS
+   * - ``lane1_plus3``
+     - 3,0,4,3 both (3,0,3,3)
+     - 8944 / 8944
+     - 623 / 533
+     - PASS / PASS
+   * - ``lane2_minus3``
+     - 0,0,4,0 both (0,0,3,0)
+     - 8752 / 8752
+     - 472 / 449
+     - PASS / PASS
+   * - ``lane2_plus3``
+     - 2,2,0,2 both (3,3,0,3)
+     - 8880 / 8880
+     - 606 / 536
+     - PASS / PASS
+   * - ``lane3_minus3``
+     - 0,0,1,3 both (0,0,0,3)
+     - 8752 / 8752
+     - 494 / 407
+     - PASS / PASS
+   * - ``lane3_plus3``
+     - 3,3,4,0 both (3,3,3,0)
+     - 8944 / 8944
+     - 575 / 494
+     - PASS / PASS
+   * - ``ends_sweep``
+     - 6,0,4,2 / 6,0,3,2 (6,0,3,2)
+     - 8944 / 8944
+     - 531 / 445
+     - PASS / PASS
+   * - ``phase0``
+     - 6,0,6,0 both (6,0,6,0)
+     - 8880 / 8880
+     - 595 / 515
+     - PASS / PASS
+   * - ``phase1``
+     - 0,6,0,6 both (0,6,0,6)
+     - 8944 / 8944
+     - 647 / 557
+     - PASS / PASS
+   * - ``phase2``
+     - 6,0,6,0 both (6,0,6,0)
+     - 8944 / 8944
+     - 558 / 465
+     - PASS / PASS
+   * - ``phase3``
+     - 0,6,0,6 both (0,6,0,6)
+     - 8944 / 8880
+     - 548 / 463
+     - PASS / PASS
+
+DSK_DELAY is the model's in every lane of the ``phase`` cases, where all
+lane clocks share one phase. In the single-lane cases lane 2, whose clock
+rises 100 ps after the core edge at the pins, takes one more delay than the
+model gives it (the others one less where lane 2 is the latest), and so
+does it in ``ends_sweep`` at SS, where it starts at 200 ps. The model's
+clocks are ideal; in the routed netlist the lane clocks reach their
+registers 108 ps to 133 ps after their pins and ``core_clk`` 380 ps to 469
+ps after its pin (sta at SS), so the likely reason is that lane 2's words
+cross one core cycle earlier than the model's do. The output alignment is
+exact in every run.
+
+.. list-table:: Figures of the two delay sets
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - cells with delays from the SDF (the rest are ties)
+     - 147,601
+     - 147,601
+   * - wires: as delay elements / in cell paths / to output ports, left out
+     - 67,432 / 303,308 / 516
+     - 67,432 / 303,308 / 516
+   * - mean arrival of ``core_clk`` / ``axi_clk`` at their registers
+     - 424.8 ps / 421.7 ps
+     - 273.2 ps / 251.2 ps
+   * - SRAM clock-to-output delay
+     - 218 ps
+     - 218 ps
+   * - latest symbol output change after the arrival of ``core_clk``
+       (sampled at 800 ps)
+     - 514 ps
+     - 311 ps
+   * - build: SDF, netlists and compile
+     - 85 s
+     - 83 s
+
+The bad case ``bad_minus4`` (SS, 503 s) fails first on the alignment (lane 1
+is 16 words behind the master, 9 expected); every marker round times out:
+STATUS has no DSK_DONE, ERROR reads 00000010 (DSK_ERR) and DSK_DELAY stays 0,
+as the model gives.
+
+The cases past the range, ``spread0`` to ``spread3``, fail with both delay
+sets (SS 504 s to 633 s, FF 426 s to 540 s a run), each in the same way as
+the bad case: DSK_ERR, no delay applied, the lanes misaligned. The model
+accepts all four (delays 6 and 0, no DSK_ERR): with its ideal clocks the
+6.75 cycles come to 6 core cycles at the crossing, with the routed clocks to
+7. They were the first form of the ``phase`` cases, which put the ends at
+different phases without counting the fraction of a cycle that this adds to
+the spread; their SS runs come from the first pass of ``gatesim-deskew``,
+where they ran as ``phase0`` to ``phase3``,
+their FF runs from ``gatesim.py --cases beyond --modes ff``.
+
+
+What is not checked
+-------------------
+
+* Timing checks: Icarus runs none, so a setup or hold violation shows only
+  as wrong data, never as an unknown value, and no metastability is
+  modelled. The crossing's synchronizers therefore always resolve; their
+  timing is the Gray pointer check's (Greenfinch-CPR measurement checks)
+  and the sign-off timing's.
+* Margins: the SDF holds each corner's Liberty delays on the routed
+  parasitics, without the 5% (SRAM 10%) derating and the clock uncertainty
+  of the sign-off timing, and with ideal drivers on the input ports.
+* The SDF's conditions: each pair of pins has one rise and one fall delay,
+  the slowest of its conditions at SS and the fastest at FF.
+* A wire into a combinational cell is added to the cell's path delay: the
+  cell's output comes at the right time, but its function sees the input
+  before the wire's delay, which can change the shape of a glitch.
+* Delay elements are inertial: a pulse shorter than a wire's delay, a few
+  picoseconds, does not reach the pin.
+* The SRAM's clock-to-output delay is its Liberty's, which is typical only,
+  at both corners.
+* Wires to the top's output ports.
+* The lane inputs change at one time in their window (265 ps after the lane
+  clock), not at its ends.
+* Output symbols before lane word 290, while the first marker rounds run.
+* The mode ``zero`` (no delays) is a quick functional run only: its flops
+  and clock buffers switch in the same instant, so it shows nothing about
+  timing, and it is not part of ``gatesim-deskew``. In run m4-gatesim-dev
+  it passed ``ends_sweep`` and ``lane0_minus3`` and failed ``bad_minus4``,
+  about 80 s each.

@@ -1,0 +1,40 @@
+# Gate-level deskew simulation of the routed top
+#
+#   make -C flow gatesim-deskew       the 13 deskew cases at SS and FF delays, table in build/gatesim/deskew/report.txt
+#   make -C flow gatesim-deskew-bad   the committed bad case (lanes 7 cycles apart), which must fail
+#
+# Inputs default to the routed netlists and parasitics of both levels; any
+# may be set, e.g. GATESIM_TOP_NETLIST=/path/top/9_final.v. No target here
+# builds them: a missing input fails the run (exit 2).
+
+GATESIM_DIR          ?= $(BUILD)/gatesim
+GATESIM_TOP_NETLIST  ?= $(BUILD)/top/9_final.v
+GATESIM_SUBC_NETLIST ?= $(BUILD)/subc/9_final.v
+GATESIM_TOP_SPEF     ?= $(BUILD)/top/9_final.spef
+GATESIM_SUBC_SPEF    ?= $(BUILD)/subc/9_final.spef
+GATESIM_SRAM_LIB     ?= $(BUILD)/top/views/fakeregfile_64x64.lib
+GATESIM_MODES        ?= ss,ff
+GATESIM_BAD_MODES    ?= ss
+# Simulations at once, and sta's threads
+GATESIM_JOBS         ?= 4
+
+GATESIM_RUN = $(PYTHON) $(ROOT)/scripts/gatesim/gatesim.py --jobs $(GATESIM_JOBS) \
+  --top-netlist $(GATESIM_TOP_NETLIST) --subc-netlist $(GATESIM_SUBC_NETLIST) \
+  --top-spef $(GATESIM_TOP_SPEF) --subc-spef $(GATESIM_SUBC_SPEF) --sram-lib $(GATESIM_SRAM_LIB) \
+  --libs-ss "$(LIBS_SS)" --libs-ff "$(LIBS_FF)"
+
+.PHONY: gatesim-deskew gatesim-deskew-bad
+
+gatesim-deskew: $(LIBS_SS) $(LIBS_FF)
+	$(GATESIM_RUN) --modes $(GATESIM_MODES) --cases good --out $(GATESIM_DIR)/deskew
+
+# The bad case must end in a miss (exit 1) on its own deskew error; a run
+# that cannot simulate (exit 2) fails the target too.
+gatesim-deskew-bad: $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(GATESIM_DIR)/bad
+	@$(GATESIM_RUN) --modes $(GATESIM_BAD_MODES) --cases bad --out $(GATESIM_DIR)/bad \
+	  > $(GATESIM_DIR)/bad/run.txt 2>&1; status=$$?; cat $(GATESIM_DIR)/bad/run.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL .* bad_minus4 .*words behind the master' $(GATESIM_DIR)/bad/run.txt; then \
+	  echo "gatesim-deskew-bad: the bad case did not end in the expected miss (exit $$status)"; exit 1; \
+	fi; \
+	echo "gatesim-deskew-bad: the deskew check failed on its bad case, as it must"

@@ -1,0 +1,91 @@
+"""Deskew cases of the gate-level bench, from the reference model."""
+import os
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import gen_vectors as vectors  # noqa: E402
+
+# Top scenarios of model/gen_vectors.py (channel, model run and files),
+# shortened for gate-level run times and checked after the first marker
+# rounds; skews and lane clock phases are the cases' own.
+DEPTH = 8
+DATA_WORDS = 200
+# Data word 0 of a lane without skew is lane word TOP_LEAD + DEPTH / 2; its
+# first marker comes MARK_OFFSET words later and the next 64 after that.
+FIRST_DATA = vectors.TOP_LEAD + DEPTH // 2
+SETTLE_WORD = FIRST_DATA + 3 + vectors.MARK_OFFSET + vectors.MARK_PERIOD + 15
+# Lane words before this are all invalid and not sent by the gate bench.
+FIRST_SENT = vectors.TOP_LEAD - 20
+LAST_WORD = FIRST_DATA + 3 + DATA_WORDS
+HALF = DEPTH // 2 - 1
+PHASE0_DEG = (5, 2, -3, 6)
+
+
+def fixed(ps):
+    return [(0, ps)]
+
+
+def sweep(start, end):
+    """A lane phase held to the settle word, then moved by a cycle over the checked words."""
+    return [(0, start), (SETTLE_WORD, start), (LAST_WORD, end)]
+
+
+def case_list():
+    """(name, skew, phases, seed, kind): kind good (must pass), bad (must fail) or beyond the range."""
+    cases = []
+    seed = 301
+    for lane in range(4):
+        for sign, word in ((-1, "minus"), (1, "plus")):
+            skew = [0, 0, 0, 0]
+            skew[lane] = sign * HALF
+            cases.append((f"lane{lane}_{word}{HALF}", tuple(skew), [fixed(p) for p in (300, 700, 100, 500)],
+                          seed, "good"))
+            seed += 1
+    cases.append(("ends_sweep", (-HALF, HALF, 0, 1),
+                  [sweep(500, 1500), sweep(500, -500), sweep(200, 1200), sweep(800, -200)], seed, "good"))
+    seed += 1
+    # Every lane at both ends, the four lane clocks at one phase, a quarter
+    # cycle further in each case: the ends are six cycles apart.
+    for run in range(4):
+        skew = ends(run)
+        phases = [fixed(60 + 250 * run) for k in range(4)]
+        cases.append((f"phase{run}", skew, phases, 315 + run, "good"))
+    # One past the range: lanes 0 and 1 seven cycles apart
+    cases.append(("bad_minus4", (-HALF - 1, HALF, 0, 0), [fixed(p) for p in (300, 700, 100, 500)], 314, "bad"))
+    # The ends at four different phases: 6.75 cycles from the earliest lane
+    # to the latest, a fraction of a cycle past the range, which the model
+    # accepts and the routed netlist need not
+    for run in range(4):
+        phases = [fixed(60 + 250 * ((run + k) % 4)) for k in range(4)]
+        cases.append((f"spread{run}", ends(run), phases, 310 + run, "beyond"))
+    return cases
+
+
+def ends(run):
+    """Lanes 0 and 2 at one end, 1 and 3 at the other, the ends swapped in odd runs."""
+    sign = -1 if run % 2 == 0 else 1
+    return tuple(sign * HALF * (1 if k % 2 == 0 else -1) for k in range(4))
+
+
+def write_case(name, skew, phases, seed, out_dir):
+    """Run the model on one case and write its files; return the meta.txt path."""
+    scenario = vectors.TopScenario(name, DATA_WORDS, seed, dict(phase0_deg=PHASE0_DEG), vectors.RESET_CFG.copy(),
+                                   phases, settle=SETTLE_WORD, skew=skew)
+    # gen_top writes under CASES/cpr_top_tb and finds its scenario by name
+    vectors.CASES = out_dir
+    vectors.top_scenarios = lambda depth: [scenario]
+    vectors.gen_top((name, DEPTH))
+    return os.path.join(out_dir, "cpr_top_tb", name, "meta.txt")
+
+
+def read_meta(path):
+    meta = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("//"):
+                continue
+            parts = line.split(None, 1)
+            if len(parts) == 2:
+                meta[parts[0]] = parts[1].strip()
+    return meta
