@@ -197,6 +197,35 @@ apart.
 Results
 -------
 
+Run m4-gatesim is ``make -C flow gatesim-deskew`` on the netlists, SPEF and
+SRAM Liberty of run m3-signoff, the signed-off build
+(``runs/m4/gatesim_m4-gatesim.txt``). It ends in ``GATESIM FAIL``: 25 of 26
+runs pass, and ``ends_sweep`` with the SS delays misses. At cycle 166,
+before the first symbols are checked, lanes 1 and 3 follow words 15 and 13
+behind the master, where D1 - D0 = 9 is expected, and lane 0's decisions
+then differ from the model's. The same case passes with the FF delays on
+this build, and with both delay sets on the milestone 2 build (run
+m4-gatesim-dev, below). Its lanes sit at -3 and +3 with their clocks swept
+over a cycle, the edge of the deskew range; the cause is not found yet, and
+the miss stands. A rerun of the case alone with the final scripts gave the
+same miss.
+
+.. list-table:: Run m4-gatesim (m3-signoff build)
+   :header-rows: 1
+
+   * - Cases
+     - SS
+     - FF
+   * - ``lane<k>_minus3``, ``lane<k>_plus3`` (8)
+     - pass
+     - pass
+   * - ``ends_sweep``
+     - FAIL
+     - pass
+   * - ``phase0`` to ``phase3``
+     - pass
+     - pass
+
 Run m4-gatesim-dev on the milestone 2 routed build: ``make -C flow
 gatesim-deskew`` and ``make -C flow gatesim-deskew-bad`` with the netlists,
 SPEF and SRAM Liberty of that build. Every good case passes with both delay

@@ -23,3 +23,5 @@ m3-handoff-dev,2026-12-22,a707aa5,cpr_top,make -C flow handoff handoff-check on 
 m3-signoff,2026-12-23,7d72c1d,cpr_top+cpr_subc,make signoff (empty build),full sign-off,83.1 subc / 13.7 top (SS),0,6.6 subc / 8.9 top (FF); flat 7.9,0,0,4414.3 subc / 2478.2 top cells um2,MAKE SIGNOFF PASS; SIGNOFF PASS at both levels (34 checks each); flat insertion 495.1 ps skew 48.7 ps; every own check passes; ECO 2 rounds; 0 STA-1652; partition 27 min top 34 min; runs/m3
 m3-handoff,2026-12-23,7d72c1d,cpr_top,make handoff on the m3-signoff build,hand-off views,,,,,,,views built; arc check 1 miss: scan_out[0] clock-to-output SS fall model 515.0 ps flat 523.9 ps (tolerance 8 ps); bad cases fail as they must; route test of the abstract passes
 m3-release,2026-12-23,332e73b (flow inputs as 7d72c1d),cpr_top+cpr_subc,make release on the m3-signoff build,release sign-off,83.1 subc / 13.7 top (SS),0,6.6 subc / 8.9 top (FF),0,0,,SIGNOFF PASS at the release bars at both levels (cpr_subc 27 checks and cpr_top 29 checks passed with the record compared)
+m4-gatesim-dev,2026-12-23,06f2718,cpr_top+cpr_subc,make -C flow gatesim-deskew gatesim-deskew-bad on the milestone 2 build,gate-level simulation,,,,,,,26 of 26 pass (13 cases at SS and FF delays); bad case bad_minus4 fails as it must; 62 min at 4 simulations at once
+m4-gatesim,2026-12-23,06f2718,cpr_top+cpr_subc,make -C flow gatesim-deskew on the m3-signoff build,gate-level simulation,,,,,,,GATESIM FAIL: 25 of 26 pass; ends_sweep misses at SS (lanes 1 and 3 follow 15 and 13 words behind the master at cycle 166; expected 9); passes at FF; runs/m4/gatesim_m4-gatesim.txt

@@ -34,7 +34,7 @@ at SS and FF.
 | core_clk flat insertion / skew | 595 ps / 100 ps | 495.1 ps / 48.7 ps at SS |
 | Master loop latency | at most 10 cycles | 9 (partition bench `phase_step`) |
 | Throughput | 4 symbols a cycle per partition, 16 for the block | 4 and 16 (benches `workload`) |
-| Deskew range | +/-(EB_DEPTH/2 - 1) = +/-3 cycles | passes at -3 and +3 (top bench `skew_ends`) |
+| Deskew range | +/-(EB_DEPTH/2 - 1) = +/-3 cycles | passes at -3 and +3 (top bench `skew_ends`); gate level on the signed-off netlists: 25 of 26 runs pass, `ends_sweep` misses at SS (run m4-gatesim) |
 | Partition cells (estimate) | about 24,000 | 28,066 logic and 33,305 all cells at synthesis (EB_DEPTH 8); 33,044 placed |
 | Top cells (estimate) | about 14,000 | 9,841 logic, 17,963 all cells routed |
 | SLVT share | at most 28% | partition 18.2%, top 15.4% |
@@ -135,6 +135,11 @@ Closed:
   minimum), every margin aim is met, and the top's new scenarios kill three
   of the five surviving mutants.
 
+- Milestone 4, in part: hand-off views (`make handoff`, run m3-handoff),
+  the integration guide, the outcomes of colliding requests in the
+  interface, the specification's floorplan and clocking figures from run
+  m3-signoff, and the gate-level deskew simulation with its bad case.
+
 Open:
 
 - No sign-off item is pending, so there is no `signoff/pending` or
@@ -147,6 +152,15 @@ Open:
 - The hand-off arc check misses once: `scan_out[0]` clock-to-output at SS,
   falling, is 515.0 ps in the Liberty model against 523.9 ps flat, 8.9 ps
   apart against its 8 ps tolerance (run m3-handoff).
+- The gate-level deskew simulation on the signed-off netlists misses once
+  (run m4-gatesim): in `ends_sweep` (lanes at -3 and +3, lane clocks swept
+  over a cycle) with the SS delays, lanes 1 and 3 align 15 and 13 words
+  behind the master where 9 is expected. The other 25 runs pass, and the
+  same case passes at FF and on the milestone 2 netlists. The cause is not
+  found yet (Greenfinch-CPR gate-level deskew simulation, Results).
+- Release 1.0 is not tagged: its conditions (every own script and the
+  gate-level deskew simulation passing) are not met while the two misses
+  above stand. The sign-off runs of the release bars pass (run m3-release).
 - Known function limits: pull-in only +/-2 MHz with shift gains; false lock
   near 28 deg with hard decisions; buffer RUN margin one lane cycle at depth
   8. Weaknesses that the new top scenarios found are listed in the test plan.
