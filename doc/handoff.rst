@@ -127,12 +127,13 @@ router then finds a pin with no access point and the test fails.
 The timing models
 -----------------
 
-Each model is OpenROAD's ``write_timing_model`` of the routed top at one
-corner, one session a corner (with several corners loaded, every model
-would take the slow corner's clock-to-output):
+Each model is OpenSTA's ``write_timing_model`` of the routed netlists at
+one corner, one ``sta`` session a corner (with several corners loaded,
+every model would take the slow corner's clock-to-output):
 
-* the top's database and SPEF, the partitions by their view of the corner,
-  the SRAM by its typical view, the kit's cells of the corner;
+* the top's netlist and SPEF, the partition's netlist and SPEF in each of
+  the four copies, linked flat, the SRAM by its typical view, the kit's
+  cells of the corner;
 * ``constraints/cpr_top.sdc`` in mode func with ``SDC_NO_DRIVER`` set, so
   without ``set_driving_cell``, which the model would count into every input
   arc (the stage stops if the constraints as read still hold one);
@@ -151,14 +152,13 @@ constraints.
 
 The stage makes two corrections, each stated in the model's header:
 
-* Clock tree paths. The installed ``write_timing_model`` picks a clock's
-  extreme sink by its latency, which for a partition counts the partition's
-  own tree, but writes the arrival at the partition's pin alone; core_clk's
-  maximum and both bounds of every lane clock lacked the partition's tree,
-  90 to 190 ps at SS. The stage computes every ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` again over the clock's sinks, the partition's
-  tree from its view included, and writes them in; where the tool was right
-  (axi_clk, core_clk's minimum) the two agree to 0.01 ps.
+* Clock tree paths. The installed ``write_timing_model`` picked a clock's
+  extreme sink by its latency but, where that sink was a partition's pin,
+  wrote the arrival at the pin alone (90 to 190 ps short at SS, run
+  m3-handoff, when the partitions were read by their views). The stage
+  computes every ``min_clock_tree_path`` and ``max_clock_tree_path`` again
+  over the clock's sinks and writes them in; on the flat netlists the two
+  agree.
 * Output loads. The top's constraints load every output with 5 fF. OpenSTA
   keeps a load that is present when it first reduces a net's parasitics, so
   a model written after the SPEF counted it twice into every output table

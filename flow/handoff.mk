@@ -99,16 +99,18 @@ $(eval $(call handoff_stamp_rule,$(HANDOFF_STAMPS)/2_abstract.sha,\
 $(HANDOFF_LEF): $(HANDOFF_STAMPS)/2_abstract.sha
 	$(call timed,2_abstract,$(HANDOFF_LOGS),env $(HANDOFF_ENV) $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/2_abstract.tcl)
 
-# 3 timing models, one session a corner
+# 3 timing models, one sta session a corner, on the netlists of both levels
 # With several corners loaded, every model would take the slow corner's
 # clock-to-output.
 $(eval $(call handoff_stamp_rule,$(HANDOFF_STAMPS)/3_timing_model.sha,\
-  $(HANDOFF_SCRIPTS)/3_timing_model.tcl $(FLOW_DIR)/scripts/common/load.tcl $(HANDOFF_TOP_SDC),\
-  $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(HANDOFF_SUBC_LIBS) $(HANDOFF_SRAM_LIB),))
+  $(HANDOFF_SCRIPTS)/3_timing_model.tcl $(HANDOFF_TOP_SDC),\
+  $(HANDOFF_TOP_NETLIST) $(HANDOFF_SUBC_NETLIST) $(HANDOFF_TOP_SPEF) $(HANDOFF_SUBC_SPEF) \
+  $(HANDOFF_SRAM_LIB),))
 
 $(HANDOFF_DIR)/cpr_top_%.lib: $(HANDOFF_STAMPS)/3_timing_model.sha $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	$(call timed,3_timing_model_$*,$(HANDOFF_LOGS),env $(HANDOFF_ENV) CORNER=$* \
-	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/3_timing_model.tcl)
+	  TOP_NETLIST=$(HANDOFF_TOP_NETLIST) SUBC_NETLIST=$(HANDOFF_SUBC_NETLIST) \
+	  sta -no_splash -threads $(HANDOFF_THREADS) -exit $(HANDOFF_SCRIPTS)/3_timing_model.tcl)
 
 # 4 constraints, one session a level and mode
 $(eval $(call handoff_stamp_rule,$(HANDOFF_STAMPS)/4_sdc.sha,\

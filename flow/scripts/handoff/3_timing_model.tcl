@@ -1,10 +1,16 @@
 # Liberty timing model of cpr_top at one corner
 
-source $::env(FLOW_DIR)/scripts/common/load.tcl
+sta::set_thread_count $::env(THREADS)
+
+# The kit's Liberty has timing groups on output pins, which OpenSTA reports
+# once per cell and ignores
+suppress_msg 1212
 
 set corner $::env(CORNER)
 set cell $::env(DESIGN_TOP)
 set sram_name fakeregfile_64x64
+set instances {u_sc0 u_sc1 u_sc2 u_sc3}
+file mkdir $::env(REPORT_DIR)
 
 # Stop if the constraints as read drive any port through a cell
 # write_timing_model would count the driver into every input arc.
@@ -76,23 +82,19 @@ proc clock_arrival {pin clock edge side} {
 }
 
 # Clock tree paths of a clock over its sinks, {min_rise min_fall max_rise
-# max_fall} (ps): each sink's arrival, plus the partition's own tree from its
-# view where the sink is a partition's clock pin. Clock gates are no sinks.
-proc clock_tree_paths {clock subc_text} {
+# max_fall} (ps): the least and greatest arrival at the sinks, the
+# partitions' flops included. Clock gates are no sinks.
+proc clock_tree_paths {clock} {
   set bounds {"" "" "" ""}
   foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $master]} continue
-    set tree {0 0 0 0}
-    if {$master eq "cpr_subc"} {
-      set tree [tree_values $subc_text [get_property $pin lib_pin_name]]
-    }
     set index 0
     foreach side {min max} {
       foreach edge {rise fall} {
         set arrival [clock_arrival $pin $clock $edge $side]
         if {$arrival ne ""} {
-          set value [expr {$arrival + [lindex $tree $index]}]
+          set value $arrival
           set old [lindex $bounds $index]
           if {$old eq "" || ($side eq "min" && $value < $old) || ($side eq "max" && $value > $old)} {
             lset bounds $index $value
@@ -122,22 +124,27 @@ proc set_tree_values {text pin_name values} {
   return $text
 }
 
-# Design and Liberty of the corner
-# The partitions by their view of the corner; the SRAM by its typical view,
-# the only one it has.
-read_db $::env(TOP_ODB)
-read_corner_libs $corner
+# Liberty of the corner
+# The SRAM by its typical view, the only one it has
+foreach lib $::env(LIBS_$corner) {
+  read_liberty $lib
+}
 read_liberty $::env(SRAM_LIB)
-set subc_lib ""
-foreach lib $::env(SUBC_LIBS) {
-  if {[string match *_${corner}.lib $lib]} {
-    set subc_lib $lib
+
+# Netlists of both levels, linked flat
+# The partitions are timed through their own gates and wires, not through
+# their views: a view's output arc, taken at a lumped load, was 8.9 ps short
+# of flat timing on scan_out[0] at SS, where the partition drives a long top
+# wire (run m3-handoff).
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(SUBC_NETLIST)
+link_design $cell
+foreach name $instances {
+  set inst [sta::find_instance $name]
+  if {$inst eq "NULL" || [$inst is_leaf]} {
+    error "timing model: partition copy $name is not a linked module instance"
   }
 }
-if {$subc_lib eq ""} {
-  error "timing model: no partition view of corner $corner in SUBC_LIBS"
-}
-read_liberty $subc_lib
 
 # Constraints, then parasitics
 # Mode func with the test controls held, as sign-off reads it, and without
@@ -147,10 +154,18 @@ read_liberty $subc_lib
 # it twice into every output table (13 ps at SS on out0_data[0]). The port
 # budgets, which the model does not use, are measured without parasitics.
 set ::clock_tree_built 1
-read_constraints func 0 1
-check_no_driving_cell [report_path 3_timing_model_${corner}.sdc]
+set ::env(SIGNOFF_MODE) func
+set ::env(SDC_SCAN_FREE) 0
+set ::env(SDC_NO_DRIVER) 1
+read_sdc $::env(SDC_FILE)
+check_no_driving_cell [file join $::env(REPORT_DIR) 3_timing_model_${corner}.sdc]
 set_load 0 [all_outputs]
+
+# The top's SPEF, then the partition's once for each copy
 read_spef $::env(TOP_SPEF)
+foreach name $instances {
+  read_spef -path $name $::env(SUBC_SPEF)
+}
 
 # Find the port paths that cross an SRAM
 set srams [get_cells -filter "ref_name == $sram_name" *]
@@ -174,7 +189,7 @@ set sram_paths [concat \
   [paths_through $srams $sram_outputs [all_outputs]]]
 
 # Write the model
-set raw_path [report_path 3_timing_model_${corner}_raw.lib]
+set raw_path [file join $::env(REPORT_DIR) 3_timing_model_${corner}_raw.lib]
 write_timing_model -library_name ${cell}_$corner -cell_name $cell $raw_path
 set handle [open $raw_path]
 set text [read $handle]
@@ -182,23 +197,19 @@ close $handle
 file delete $raw_path
 
 # Correct the clock tree paths
-# The installed write_timing_model picks a clock's extreme sink by its
-# latency, which for a partition counts the partition's own tree, but writes
-# the arrival at the partition's pin alone: core_clk's max and every lane
-# clock's min and max lacked the partition's tree (90 to 190 ps at SS). Each
-# value is computed again here without derates, as the model's other arcs
-# are, and written where it differs.
+# The installed write_timing_model picked a clock's extreme sink by its
+# latency but wrote another arrival where the sink was a partition's pin
+# (90 to 190 ps short at SS, run m3-handoff). Each value is computed again
+# here without derates, as the model's other arcs are, and written where it
+# differs.
 unset_timing_derate
 sta::find_timing_cmd 1
-set handle [open $subc_lib]
-set subc_text [read $handle]
-close $handle
 set tree_lines [list [format "%-10s %-20s %-5s %10s %10s" clock timing_type edge "written" "model"]]
 set corrected 0
 foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
   set written [tree_values $text $port]
-  set computed [clock_tree_paths $clock $subc_text]
+  set computed [clock_tree_paths $clock]
   set index 0
   foreach type {min_clock_tree_path max_clock_tree_path} {
     foreach edge {rise fall} {
@@ -222,11 +233,12 @@ set header [list \
   "/*" \
   " * ${cell} timing model, corner $corner, mode func" \
   " * Generated by flow/scripts/handoff/3_timing_model.tcl (write_timing_model)" \
-  " * from the routed top [file tail $::env(TOP_ODB)] with its SPEF [file tail $::env(TOP_SPEF)]," \
-  " * the partitions by their view [file tail $subc_lib], constraints [file tail $::env(SDC_FILE)]" \
+  " * from the routed netlists [file tail $::env(TOP_NETLIST)] of $cell and [file tail $::env(SUBC_NETLIST)]" \
+  " * of cpr_subc in [join $instances {, }], linked flat, with the SPEF of each level" \
+  " * (the partition's once for each copy), constraints [file tail $::env(SDC_FILE)]" \
   " * read without set_driving_cell, scan_en and test_mode held at 0." \
   " * Arcs carry no derate, clock uncertainty or port budget; clocks are propagated." \
-  " * Clock tree paths: computed again by the generator, partitions' own trees included" \
+  " * Clock tree paths: computed again by the generator over every sink" \
   " * ($corrected values differed from write_timing_model's)." \
   " * Estimate: the SRAM $sram_name has a typical view only, used at every corner;" \
   " * its pins load the core_clk tree. Port arcs whose paths cross an SRAM: [llength $sram_paths]."]
@@ -234,7 +246,7 @@ foreach pair $sram_paths {
   lappend header " *   [lindex $pair 0] -> [lindex $pair 1] (estimate)"
 }
 lappend header " */"
-set lib_path [stage_path ${cell}_$corner.lib]
+set lib_path [file join $::env(OUT_DIR) ${cell}_$corner.lib]
 set handle [open $lib_path.tmp w]
 puts $handle [join $header "\n"]
 puts -nonewline $handle $text
@@ -243,11 +255,15 @@ file rename -force $lib_path.tmp $lib_path
 
 # Report
 set lines [list "Timing model, $cell, $corner, mode func" \
-  "model: $lib_path" "partition view: $subc_lib" "SRAM view: $::env(SRAM_LIB) (typical)" "" \
+  "model: $lib_path" "netlists: $::env(TOP_NETLIST), $::env(SUBC_NETLIST) in [join $instances {, }]" \
+  "SRAM view: $::env(SRAM_LIB) (typical)" "" \
   "Clock tree paths (ps): as write_timing_model wrote them, and in the model" {*}$tree_lines "" \
   "register paths through an SRAM that the same query finds: [llength $into] into one, [llength $out_of] out of one" \
   "port paths through an SRAM: [llength $sram_paths]"]
 foreach pair $sram_paths {
   lappend lines "  [lindex $pair 0] -> [lindex $pair 1]"
 }
-write_report 3_timing_model_$corner.txt [join $lines "\n"]
+set handle [open [file join $::env(REPORT_DIR) 3_timing_model_$corner.txt] w]
+puts $handle [join $lines "\n"]
+close $handle
+puts [join $lines "\n"]
