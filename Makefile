@@ -16,14 +16,33 @@ export TMPDIR := /tmp
 # partition's placed database and the top's synthesized netlist.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-function test-flow test-checks test-early vectors flow signoff release handoff
+.PHONY: test test-model test-eb test-function test-flow test-checks test-early vectors flow signoff release handoff
 
-test: test-model test-function test-flow test-checks test-early
+test: test-model test-eb test-function test-flow test-checks test-early
 
 test-model:
 	@mkdir -p $(CI_OUT)
 	python3 model/gray_check.py
 	! python3 model/gray_check.py --plain 10 > $(CI_OUT)/gray_plain.log 2>&1 || (echo "gray check missed the plain count" && false)
+
+# Elastic buffer priming with the pointer's bits skewed, then the same bench
+# on a copy of the buffer that primes at the one value alone (must fail)
+EB_OUT     := $(CI_OUT)/eb_prime
+EB_SOURCES := rtl/common/cpr_sync2.sv rtl/subc/cpr_gray_pkg.sv
+EB_BENCH   := tb/eb/cpr_eb_prime_tb.sv
+
+test-eb:
+	@mkdir -p $(EB_OUT)
+	iverilog -g2012 -o $(EB_OUT)/good.vvp -s cpr_eb_prime_tb $(EB_SOURCES) rtl/subc/cpr_eb.sv $(EB_BENCH)
+	vvp -n $(EB_OUT)/good.vvp > $(EB_OUT)/good.log 2>&1
+	@tail -n 2 $(EB_OUT)/good.log
+	@grep -q '^EB PRIME PASS' $(EB_OUT)/good.log
+	sed "s/(fill == PrimeFill || fill == PrimeFill + 1'b1)/fill == PrimeFill/" rtl/subc/cpr_eb.sv > $(EB_OUT)/cpr_eb_single.sv
+	@! cmp -s rtl/subc/cpr_eb.sv $(EB_OUT)/cpr_eb_single.sv || (echo "test-eb: the bad copy is unchanged" && false)
+	iverilog -g2012 -o $(EB_OUT)/bad.vvp -s cpr_eb_prime_tb $(EB_SOURCES) $(EB_OUT)/cpr_eb_single.sv $(EB_BENCH)
+	vvp -n $(EB_OUT)/bad.vvp > $(EB_OUT)/bad.log 2>&1
+	@grep -q '^EB PRIME FAIL' $(EB_OUT)/bad.log || (echo "test-eb: the bench passed the single priming value" && false)
+	@echo "test-eb: the bench fails the single priming value, as it must"
 
 test-function:
 	@mkdir -p $(CI_OUT)

@@ -105,7 +105,8 @@ the synchronized write pointer converted back to binary and R the read pointer.
    * - PRIME (after reset, and after an error)
      - held
      - 0
-     - F = ``EB_DEPTH``/2 - 2; goes to RUN in the next cycle
+     - F = ``EB_DEPTH``/2 - 2 or ``EB_DEPTH``/2 - 1; goes to RUN in the
+       next cycle
    * - RUN
      - +1 every core cycle
      - the stored valid bit
@@ -114,8 +115,15 @@ the synchronized write pointer converted back to binary and R the read pointer.
 
 The synchronized pointer is two or three writes old, so a synchronized fill of
 ``EB_DEPTH``/2 - 2 is a true fill of about ``EB_DEPTH``/2: the buffer is
-centred. Holding the read pointer is the only re-prime: whatever the fill, it
-reaches the priming value within 2 * ``EB_DEPTH`` cycles without a pointer jump.
+centred. The synchronized count can step by two in one core cycle, when the
+pointer's bits reach the synchronizer at different times or the lane clock
+runs ahead; PRIME therefore also takes the next value, which keeps one count
+inside the RUN window. Taking the priming value alone held a lane in PRIME
+for over a hundred cycles in the routed netlist at SS (gate-level run
+m4-gatesim). Holding the read pointer is the only re-prime: whatever the fill,
+F comes to the two priming values within 2 * ``EB_DEPTH`` cycles, and a step
+of two cannot pass both.
+
 A word is read at least three lane cycles after it was written, and the read
 path is bounded to one core period.
 
@@ -128,18 +136,18 @@ path is bounded to one core period.
      - RUN window of F
      - true fill limits
    * - 8
-     - 2
-     - 4 or 5
+     - 2 or 3
+     - 4 to 6
      - 1 to 4
      - 3 to 7
    * - 10
-     - 3
-     - 5 or 6
+     - 3 or 4
+     - 5 to 7
      - 1 to 6
      - 3 to 9
    * - 12
-     - 4
-     - 6 or 7
+     - 4 or 5
+     - 6 to 8
      - 1 to 8
      - 3 to 11
 

@@ -324,7 +324,8 @@ class ElasticBuffer:
         out = Word(0, 0, held.fields, -1)
         state_n = self.state
         if self.state == 'PRIME':
-            if F == self.depth // 2 - 2:
+            # The synchronized count can step by two: take either value
+            if F in (self.depth // 2 - 2, self.depth // 2 - 1):
                 state_n = 'RUN'
                 self.prime_F = true_writes - self.reads
         else:

@@ -1,9 +1,4 @@
 // Clock gate
-//
-// Function: wraps the kit's integrated clock gate; gated_clk runs while
-//   enable or scan_en is high.
-// Latency: none; the enable is sampled while clk is low.
-// Clock domain: clk.
 
 module cpr_clock_gate (
   input  logic clk,

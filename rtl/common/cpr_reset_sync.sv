@@ -1,9 +1,4 @@
 // Reset synchronizer
-//
-// Function: asserts rst_n_sync at once with rst_n and releases it after
-//   two rising edges of clk; test_mode passes rst_n straight through for scan.
-// Latency: 2 cycles on release.
-// Clock domain: clk, asserted asynchronously.
 
 module cpr_reset_sync (
   input  logic clk,

@@ -1,8 +1,4 @@
 // Two-flop synchronizer
-//
-// Function: two-flop synchronizer for a Gray code or a level.
-// Latency: 2 cycles of clk.
-// Clock domain: clk, the destination.
 
 module cpr_sync2 #(
   parameter int unsigned Width = 1

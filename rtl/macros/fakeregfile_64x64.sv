@@ -1,10 +1,4 @@
 // fakeregfile_64x64 simulation model
-//
-// Function: simulation model of the kit's two-port 64x64 register-file SRAM,
-//   one write port with a bit mask and one read port, pins as in the macro's
-//   LEF and Liberty. Synthesis and the flow treat the macro as a black box.
-// Latency: rdata_out holds the word at raddr_in one rclk edge after ren_in.
-// Clock domain: wclk (write port), rclk (read port).
 
 module fakeregfile_64x64 (
   input  logic        wclk,

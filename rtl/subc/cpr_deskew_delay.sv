@@ -1,9 +1,4 @@
 // Deskew delay behind the elastic buffer
-//
-// Function: delays the buffer's words by 0 to EbDepth - 2 core cycles;
-//   the tap is loaded from dsk_adj at dsk_apply and used from the next cycle.
-// Latency: 1 cycle plus the tap.
-// Clock domain: core_clk.
 
 module cpr_deskew_delay #(
   parameter int unsigned EbDepth = 8

@@ -1,10 +1,4 @@
 // Elastic buffer from the lane clock into the core clock
-//
-// Function: elastic buffer of EbDepth words of 114 bits, written every lane
-//   cycle; the Gray write pointer crosses through a two-flop synchronizer and
-//   the read side primes at a synchronized fill of EbDepth / 2 - 2.
-// Latency: about EbDepth / 2 cycles, set by the priming.
-// Clock domain: lane_clk (capture, storage, write pointer), core_clk (read side).
 
 module cpr_eb #(
   parameter int unsigned EbDepth = 8
@@ -161,6 +155,10 @@ module cpr_eb #(
   );
 
   // Compare the synchronized fill with the priming value and the window
+  // The synchronized count can step by two in one core cycle when the
+  // pointer's bits reach the synchronizer at different times, so priming
+  // takes the priming value or the next one. Taking only the first held the
+  // buffer in PRIME in the routed netlist at SS (gate-level run m4-gatesim).
   assign fill        = count_distance(decode(write_gray_core), read_count_q);
   assign fill_error  = (fill == '0) || (fill > HighestFill);
   assign read_enable = (state_q == Run) && !fill_error;
@@ -171,7 +169,7 @@ module cpr_eb #(
       error_pulse <= 1'b0;
     end else begin
       error_pulse <= (state_q == Run) && fill_error;
-      if (state_q == Prime && fill == PrimeFill) begin
+      if (state_q == Prime && (fill == PrimeFill || fill == PrimeFill + 1'b1)) begin
         state_q <= Run;
       end else if (state_q == Run && fill_error) begin
         state_q <= Prime;

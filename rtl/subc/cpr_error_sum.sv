@@ -1,9 +1,4 @@
 // Sum of the eight phase errors
-//
-// Function: sum of the eight phase errors of a valid block, 0 for an invalid
-//   one (stage c4).
-// Latency: 1 cycle.
-// Clock domain: core_clk.
 
 module cpr_error_sum (
   input  logic        clk,

@@ -1,11 +1,4 @@
 // Loop filter and NCO
-//
-// Function: loop filter and NCO (stages c5 and c6): proportional and
-//   integral paths in master mode, the residual in slave mode, the continuity
-//   load, the instant phases, the lock counter and the broadcast outputs.
-// Latency: 2 cycles from the error sum to the instant phases; bco_* 3 cycles
-//   after them, with the block at c0.
-// Clock domain: core_clk.
 
 module cpr_loop (
   input  logic        clk,

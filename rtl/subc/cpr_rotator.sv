@@ -1,10 +1,4 @@
 // Complex rotator of one instant and polarization
-//
-// Function: derotates one complex symbol by its instant's cos and sin,
-//   rounds and saturates to 7 bits; keeps its own copies of cos and sin (c8,
-//   c0) so that they are placed beside the multipliers.
-// Latency: 3 cycles from symbol_in to symbol_out (c0 to c2).
-// Clock domain: core_clk.
 
 module cpr_rotator (
   input  logic        clk,

@@ -1,9 +1,4 @@
 // 16QAM slicer and phase detector
-//
-// Function: 16QAM decision and decision-directed phase error of one rotated
-//   symbol (stage c3).
-// Latency: 1 cycle.
-// Clock domain: core_clk.
 
 module cpr_slicer_pd (
   input  logic        clk,

@@ -1,10 +1,4 @@
 // Subcarrier partition
-//
-// Function: one subcarrier of the group: input capture, elastic buffer,
-//   deskew delay, delay-line interface, eight rotators, slicers and phase
-//   detectors, error sum, loop filter, NCO and tables.
-// Latency: loop latency 9 cycles; out_data 3 cycles after dl_rdata.
-// Clock domain: lane_clk (capture, buffer write side), core_clk (the rest).
 
 module cpr_subc #(
   parameter int unsigned EbDepth = 8

@@ -1,9 +1,4 @@
 // Cosine and sine of one instant
-//
-// Function: cosine and sine of one instant phase from the 512-entry tables
-//   (stage c7).
-// Latency: 1 cycle.
-// Clock domain: core_clk.
 
 module cpr_trig (
   input  logic       clk,

@@ -1,18 +1,4 @@
 // Phase broadcast
-//
-// Function: takes the master partition's applied phase and frequency and
-//   returns to every partition k the phase moved by the walk-off W_k:
-//     stage 1  select bco_phase, bco_freq of the master (one-hot master)
-//     stage 2  f_m * W_k, and f_m * delay_step_k in a load cycle
-//     stage 3  bci_phase_k = phase + ((f_m * W_k + 128) >>> 8) mod 2^16,
-//              bci_adj_k = ((4 * f_m * delay_step_k) + 128) >>> 8 mod 2^16,
-//              bci_freq = f_m
-//     stage 4  repeater, one register set per destination partition, placed
-//              toward that partition
-//   bci_load marks the first word selected under a newly applied
-//   configuration; bci_adj is zero outside it.
-// Latency: 4 cycles from bco_* to bci_*; bci_load 4 cycles after applied.
-// Clock domain: core_clk.
 
 module cpr_bcast (
   input  logic             clk,

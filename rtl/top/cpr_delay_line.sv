@@ -1,16 +1,4 @@
 // Symbol delay line
-//
-// Function: delays the partition's deskewed words by D core cycles in two
-//   64x64 SRAMs: ram_lo holds data bits 63:0, ram_hi data bits 111:64 and the
-//   valid in its bit 48, its other bits written zero. Both SRAMs are written
-//   and read every cycle while the line is on; the read address is the write
-//   address less D. A fill counter, cleared at reset, while the line is off and
-//   on restart (an applied change of D), counts writes and holds rvalid low
-//   until it reaches D + 16. One clock gate drives both SRAM clocks, enabled
-//   while the line is on or in reset.
-// Latency: the word on wdata in cycle n is on rdata in cycle n + D + 3 (write
-//   register, SRAM write, SRAM read, read register).
-// Clock domain: core_clk (clk); the SRAMs on its gated copy.
 
 module cpr_delay_line (
   input  logic         clk,

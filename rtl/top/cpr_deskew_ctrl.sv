@@ -1,15 +1,4 @@
 // Deskew coordinator
-//
-// Function: measures the marker skew of the enabled lanes in rounds and
-//   returns each lane's deskew delay. The first marker pulse of an enabled
-//   lane opens a round at count 0; the count then rises by one a cycle and
-//   each enabled lane is stamped with the count at its first pulse. When all
-//   enabled lanes are stamped, lane k's delay is (largest stamp) - (stamp k),
-//   apply pulses for the enabled lanes, done is set and a new round is armed.
-//   A count past EbDepth - 2 with a lane unstamped pulses error, keeps the
-//   delays and arms a new round. realign drops an open round and clears done.
-// Latency: adj and apply one cycle after the pulse that completes a round.
-// Clock domain: core_clk.
 
 module cpr_deskew_ctrl #(
   parameter int unsigned EbDepth = 8

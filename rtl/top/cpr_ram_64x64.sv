@@ -1,10 +1,4 @@
 // Delay-line SRAM wrapper
-//
-// Function: one fakeregfile_64x64 macro (instance sram) written and read as
-//   whole words, both ports on one clock. Every input must come straight from
-//   a flip-flop beside the macro: the macro needs about 50 ps of hold.
-// Latency: read_data holds the word at read_addr one clk edge after read_en.
-// Clock domain: clk, the delay line's gated core_clk.
 
 module cpr_ram_64x64 (
   input  logic        clk,
@@ -16,6 +10,8 @@ module cpr_ram_64x64 (
   output logic [63:0] read_data
 );
 
+  // Drive every input straight from a flop beside the macro
+  // The macro needs about 50 ps of hold at each input.
   fakeregfile_64x64 sram (
     .wclk      (clk),
     .rclk      (clk),

@@ -1,22 +1,4 @@
 // Register file
-//
-// Function: AXI4-Lite slave (32-bit data, 12-bit byte address) holding the
-//   shadow configuration (CTRL, GAIN, DELAY<k>, WALK<k>) and the commands and
-//   status of the register map. One write and one read are handled at a time.
-//   CMD.APPLY copies every shadow register into the applied core-domain
-//   registers at one core edge; CMD.REALIGN gives a one-cycle pulse to the
-//   deskew coordinator. Sticky errors are kept in the core domain and cleared
-//   by ERROR writes (W1C). Status is read through axi_clk registers.
-//   axi_clk and core_clk are synchronous 1:2 with aligned edges: the crossings
-//   are single-cycle timed paths, and a command held for one axi_clk cycle is
-//   edge-detected so that it acts in exactly one core cycle.
-// Latency: a write takes effect at the axi_clk edge after both address and
-//   data are accepted, with the response from that edge; read data follows the
-//   address by one axi_clk cycle. The applied registers change at the second
-//   core edge after the CMD write takes effect; cfg_applied pulses in the first
-//   cycle that they hold the new values.
-// Clock domain: axi_clk (AXI side, shadow and status copies) and core_clk
-//   (applied configuration, command pulses, sticky errors).
 
 module cpr_regs (
   input  logic            axi_clk,

@@ -1,13 +1,4 @@
 // Greenfinch-CPR top
-//
-// Function: carrier phase recovery for one group of four subcarriers: four
-//   subcarrier partitions (u_sc0 to u_sc3), their symbol delay lines (u_dl0 to
-//   u_dl3), the phase broadcast (u_bc), the deskew coordinator (u_dsk) and the
-//   AXI4-Lite register file (u_regs), with one reset synchronizer per top
-//   domain and the output registers.
-// Latency: out<k> is the partition's rotator output one core cycle later.
-// Clock domain: core_clk, axi_clk (u_regs), lane_clk0 to lane_clk3 (inside the
-//   partitions only).
 
 module cpr_top (
   input  logic         core_clk,
