@@ -198,17 +198,29 @@ Results
 -------
 
 Run m4-gatesim is ``make -C flow gatesim-deskew`` on the netlists, SPEF and
-SRAM Liberty of run m3-signoff, the signed-off build
-(``runs/m4/gatesim_m4-gatesim.txt``). It ends in ``GATESIM FAIL``: 25 of 26
-runs pass, and ``ends_sweep`` with the SS delays misses. At cycle 166,
-before the first symbols are checked, lanes 1 and 3 follow words 15 and 13
-behind the master, where D1 - D0 = 9 is expected, and lane 0's decisions
-then differ from the model's. The same case passes with the FF delays on
-this build, and with both delay sets on the milestone 2 build (run
-m4-gatesim-dev, below). Its lanes sit at -3 and +3 with their clocks swept
-over a cycle, the edge of the deskew range; the cause is not found yet, and
-the miss stands. A rerun of the case alone with the final scripts gave the
-same miss.
+SRAM Liberty of run m3-signoff (``runs/m4/gatesim_m4-gatesim.txt``). It
+ends in ``GATESIM FAIL``: 25 of 26 runs pass, and ``ends_sweep`` with the SS
+delays misses. At cycle 166, before the first symbols are checked, lanes 1
+and 3 follow words 15 and 13 behind the master, where D1 - D0 = 9 is
+expected, and lane 0's decisions then differ from the model's.
+
+The cause is in the elastic buffer. A probe beside the bench
+(``runs/m4/ends_sweep_probe.sv``, run m4-gatesim-probe,
+``runs/m4/ends_sweep_probe.txt``) shows lanes 0, 1 and 3 in RUN from cycle
+23 and lane 2 in PRIME until cycle 151. Its buffer left PRIME only at a
+synchronized fill of exactly 2, and at SS, with lane 2's clock 200 ps after
+the core edge, the synchronized count stepped from 1 to 3 in every pass: the
+write pointer's bits reach the synchronizer at different times, so one
+sample misses a change that the next one takes together with the following
+change. The first two marker rounds therefore had no lane 2 marker and
+ended in DSK_ERR, and the third, once the sweep had moved lane 2's clock at
+cycle 151, delayed the lanes in the middle of the checked words. The model
+and the RTL simulation step the count by one at equal clock rates, so only
+the routed delays showed it. The buffer now leaves PRIME at the priming
+value or the next (Greenfinch-CPR specification, section Elastic buffer),
+and the priming bench ``tb/eb/cpr_eb_prime_tb.sv`` (``make test-eb``)
+skews the pointer's bits over a phase sweep and fails the buffer that
+takes the single value.
 
 .. list-table:: Run m4-gatesim (m3-signoff build)
    :header-rows: 1

@@ -55,6 +55,22 @@ cycle of that span. Elsewhere in traffic a ``sts_eb_err`` pulse or a fall of
 ``sts_eb_run`` fails the run; the rate bursts that ``lane_phase`` adds after
 its vectors expect one pulse each, with no prediction of the cycle.
 
+Buffer priming bench
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/eb/cpr_eb_prime_tb.sv`` runs the elastic buffer alone, both clocks at
+1 GHz, its lane clock at 100 phases 10 ps apart. Bit b of the write pointer
+reaches the synchronizer's first stage b * 150 ps late, as wires skewed it
+in the routed netlist, so the synchronized count steps by two at some
+phases. From each reset the buffer must be in RUN within 2 * ``EB_DEPTH`` +
+6 cycles, raise no error, and read every word in order. The sweep must
+step over the priming value at least once, or it has tested nothing: it
+does so at 15 phases. ``make test-eb`` runs the bench and then runs it on a
+copy of the buffer that leaves PRIME at the priming value alone, which must
+fail: it stays in PRIME at each of the 15 phases, as lane 2 did in
+gate-level run m4-gatesim (Greenfinch-CPR gate-level deskew simulation,
+Results).
+
 Top bench checks
 ~~~~~~~~~~~~~~~~
 
