@@ -162,8 +162,43 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc [report_path 8_3_eco_drc.rpt] -droute_end_iter 64 \
-  -verbose 1
+
+# Route, clearing the nets of any cell whose pin loses its access
+# The router can stop on DRT-1231 at a pin of an untouched cell beside a
+# moved one (run m4-signoff, bci_freq[48]_reg/SE); with that cell's wires
+# gone it routes.
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc [report_path 8_3_eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log -> pin_inst]} {
+    error "ECO: detailed_route: $message"
+  }
+  if {$attempt == 5} {
+    error "ECO: detailed_route stopped on DRT-1231 five times (last at $pin_inst)"
+  }
+  set inst [$block findInst [string map {\\ {}} $pin_inst]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $pin_inst]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $pin_inst for DRT-1231"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+  lappend cleared [$inst getName]
+  puts "ECO: DRT-1231 at [$inst getName]; its nets' wires destroyed, routing again"
+}
 
 # Fill again, as in 8.2
 set fillers {}
@@ -189,7 +224,7 @@ if {[file exists [report_path 8_3_eco_drc.rpt]]} {
 }
 lappend lines "Round $round: setup margin $setup_margin ps, hold margin $hold_margin ps; \
 [expr {[llength [$block getInsts]] - [dict size $places]}] cells more (fill included), $changed nets routed again; \
-router markers after the last iteration: $markers"
+router markers after the last iteration: $markers; cells cleared after DRT-1231: [llength $cleared] $cleared"
 write_report 8_3_eco_round$round.txt [join $lines "\n"]
 
 # Written before extraction, which drops the router's patches; a database
