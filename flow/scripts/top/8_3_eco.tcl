@@ -166,38 +166,81 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Route, clearing the nets of any cell whose pin loses its access
 # The router can stop on DRT-1231 at a pin of an untouched cell beside a
 # moved one (run m4-signoff, bci_freq[48]_reg/SE); with that cell's wires
-# gone it routes.
+# gone it routes. Markers that 64 iterations leave get the same treatment:
+# the wires of the nets they name go, and the router lays them again (21
+# shorts on M3 at the west edge between scan_in[20] and an unchanged net,
+# the same run).
 set cleared {}
-for {set attempt 1} {1} {incr attempt} {
+set markers 0
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc [report_path 8_3_eco_drc.rpt] -droute_end_iter 64 -verbose 1
   } message]
   set route_log [utl::teeStringEnd]
-  if {!$failed} {
+
+  # Clear the cell of a pin without access
+  if {$failed} {
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log -> pin_inst]} {
+      error "ECO: detailed_route: $message"
+    }
+    set inst [$block findInst [string map {\\ {}} $pin_inst]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $pin_inst]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no instance $pin_inst for DRT-1231"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+    lappend cleared [$inst getName]
+    puts "ECO: DRT-1231 at [$inst getName]; its nets' wires destroyed, routing again"
+    continue
+  }
+
+  # Count the markers left
+  set report_text ""
+  if {[file exists [report_path 8_3_eco_drc.rpt]]} {
+    set handle [open [report_path 8_3_eco_drc.rpt]]
+    set report_text [read $handle]
+    close $handle
+  }
+  set markers [regexp -all -line {^\s*violation type:} $report_text]
+  if {$markers == 0 || $attempt == 5} {
     break
   }
-  if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log -> pin_inst]} {
-    error "ECO: detailed_route: $message"
+
+  # Clear the nets that the markers name
+  set marker_nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report_text] {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni $marker_nets} {
+        lappend marker_nets $name
+      }
+    }
   }
-  if {$attempt == 5} {
-    error "ECO: detailed_route stopped on DRT-1231 five times (last at $pin_inst)"
-  }
-  set inst [$block findInst [string map {\\ {}} $pin_inst]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $pin_inst]
-  }
-  if {$inst eq "NULL"} {
-    error "ECO: no instance $pin_inst for DRT-1231"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
+  set destroyed 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
-    incr changed
+    incr destroyed
   }
-  lappend cleared [$inst getName]
-  puts "ECO: DRT-1231 at [$inst getName]; its nets' wires destroyed, routing again"
+  if {$destroyed == 0} {
+    break
+  }
+  lappend cleared {*}$marker_nets
+  puts "ECO: $markers router markers on [llength $marker_nets] nets; their wires destroyed, routing again"
+}
+if {$failed} {
+  error "ECO: detailed_route stopped on DRT-1231 five times"
 }
 
 # Fill again, as in 8.2
@@ -215,16 +258,9 @@ if {[llength $problems]} {
   error "ECO: [join $problems {; }]"
 }
 
-# Router markers
-set markers 0
-if {[file exists [report_path 8_3_eco_drc.rpt]]} {
-  set handle [open [report_path 8_3_eco_drc.rpt]]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
 lappend lines "Round $round: setup margin $setup_margin ps, hold margin $hold_margin ps; \
 [expr {[llength [$block getInsts]] - [dict size $places]}] cells more (fill included), $changed nets routed again; \
-router markers after the last iteration: $markers; cells cleared after DRT-1231: [llength $cleared] $cleared"
+router markers after the last iteration: $markers; cells and nets cleared for the router: [llength $cleared] $cleared"
 write_report 8_3_eco_round$round.txt [join $lines "\n"]
 
 # Written before extraction, which drops the router's patches; a database
