@@ -214,7 +214,9 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
     break
   }
 
-  # Clear the nets that the markers name
+  # Clear the nets that the markers name, with new guides
+  # In their old guides the same markers came back (both nets of the
+  # shorts shared one column of M3 over 38 um).
   set marker_nets {}
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report_text] {
     foreach source [split [string trim $sources]] {
@@ -224,6 +226,7 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
     }
   }
   set destroyed 0
+  global_route -start_incremental
   foreach name $marker_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -233,6 +236,8 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
+  global_route -end_incremental
+  set_routing_layers -signal M2-M7 -clock M4-M7
   if {$destroyed == 0} {
     break
   }
