@@ -109,6 +109,12 @@ foreach net [$block getNets] {
 # Routed wires can take a net over its slew limit at FF, where the
 # Liberty limit is tightest; repair_design on the extracted parasitics
 # mends it.
+# Keep the port nets as routed
+# They run along the die's edges among the other port nets; a hold buffer on
+# scan_in[20] rerouted it there and left 21 router markers that no router
+# pass cleared (first try of run m4-signoff).
+set_dont_touch [get_nets -of_objects [get_ports *]]
+
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -138,6 +144,11 @@ foreach inst $locked {
 }
 
 # Wires of every net whose pins changed or moved go; the router lays them again
+# A swap between Vt flavours keeps the cell's layout, and its wires stay.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -147,7 +158,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set before [dict get $places [$inst getName]]
-      if {[lindex $before 0] ne [$inst getLocation] || [lindex $before 1] ne [[$inst getMaster] getName]} {
+      if {[lindex $before 0] ne [$inst getLocation] || [footprint [lindex $before 1]] ne [footprint [[$inst getMaster] getName]]} {
         set moved 1
         break
       }
