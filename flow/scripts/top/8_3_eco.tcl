@@ -113,7 +113,12 @@ foreach net [$block getNets] {
 # They run along the die's edges among the other port nets; a hold buffer on
 # scan_in[20] rerouted it there and left 21 router markers that no router
 # pass cleared (first try of run m4-signoff).
-set_dont_touch [get_nets -of_objects [get_ports *]]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
 
 remove_fillers
 global_route -start_incremental
