@@ -1,11 +1,4 @@
 # Greenfinch-CPR
-#
-#   make test        the CI suite (.ci/run calls it)
-#   make vectors     regenerate the bench vectors and the table package from the model
-#   make flow        both levels through placement (make -C flow for single stages)
-#   make signoff     both levels to GDS, both sign-off runs, flat timing, own checks (hours; not in CI)
-#   make release     both levels' sign-off at the release bars on that build
-#   make handoff     hand-off views from that build, and their checks
 
 SIGNOFF ?= signoff
 CI_OUT  := build/ci

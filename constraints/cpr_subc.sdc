@@ -1,6 +1,4 @@
 # cpr_subc constraints
-# Units: ps and fF (the kit's Liberty). Budgets are derived in the flow
-# document, section "Port budgets".
 
 # Mode
 # SIGNOFF_MODE selects func or shift (default func). The flow sets
@@ -15,6 +13,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 set sdc_scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
 set sdc_no_driver [expr {[info exists ::env(SDC_NO_DRIVER)] && $::env(SDC_NO_DRIVER)}]
 
+# Periods in ps, the unit of the kit's Liberty (loads in fF)
 switch -- $sdc_mode {
   func    { set sdc_period 1000 }
   shift   { set sdc_period 10000 }
@@ -50,6 +49,7 @@ if {!$sdc_no_driver} {
 set_load 5 [all_outputs]
 
 # Port budgets
+# Derived in Greenfinch-CPR flow, section Port budgets.
 # The top drives and captures every core port from its own flops, with a
 # third of the period outside the partition. The fastest outside path is
 # taken as none at all: the top's flops may be clocked ahead of the

@@ -1,10 +1,4 @@
 # cpr_top constraints
-#
-# Modes by SIGNOFF_MODE: func (default) and shift. Units are the kit's: ps and fF.
-# Budgets and limits: the specification (Clocks, reset and test) and its
-# sign-off limits for this level; the scan ports' budgets are this file's own.
-# The flow alone sets SDC_SCAN_FREE, to leave scan_en and test_mode free so
-# that repair sees the shift paths, and SDC_NO_DRIVER, for timing views.
 
 set mode func
 if {[info exists ::SIGNOFF_MODE]} {
@@ -15,10 +9,13 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode ni {func shift}} {
   error "cpr_top.sdc: unknown mode $mode"
 }
+# Only the flow sets SDC_SCAN_FREE, to leave scan_en and test_mode free so
+# that repair sees the shift paths, and SDC_NO_DRIVER, for timing views.
 set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)}]
 set no_driver [expr {[info exists ::env(SDC_NO_DRIVER)] && $::env(SDC_NO_DRIVER)}]
 
 # Periods
+# In ps, the unit of the kit's Liberty (loads in fF)
 if {$mode eq "func"} {
   set core_period 1000
   set axi_period  2000
@@ -76,6 +73,8 @@ if {!$no_driver} {
 set_load 5 [all_outputs]
 
 # Port budgets
+# From Greenfinch-CPR specification, section Clocks, reset and test, and its
+# sign-off limits for this level; the scan ports' budgets are this file's own.
 source /opt/signoff/sdc.tcl
 
 # Lanes: source-synchronous, 80 ps to 450 ps after the lane clock at its pin;

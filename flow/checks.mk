@@ -1,22 +1,9 @@
 # Measurement scripts of both levels
-#
-#   make -C flow checks            every measurement below, reports in build/checks/<name>
-#   make -C flow checks-slvt       SLVT share of the cells of each level, at most 28%
-#   make -C flow checks-util       partition utilization, 58% within 3 points
-#   make -C flow checks-gray       Gray pointer crossing: delay at most 800 ps, spread at most 250 ps
-#   make -C flow checks-channels   plain top channels at most 12 um (the floorplan check, read only)
-#   make -C flow checks-scan       scan flush of the partition's chains in Verilator, non-scan flops
-#   make -C flow checks-scan-top   scan flush of all 23 chains from the top's ports, partitions inside
-#   make -C flow checks-reset      four-state reset simulation of the RTL of each level in Icarus
-#   make -C flow checks-ir         static IR drop of both sign-off runs summed flat, at most 3% a rail
-#   make -C flow checks-bad        every check on its committed bad case, which it must fail (CI)
-#   make -C flow checks-help       this list
-#
-# Inputs default to the routed databases and the full sign-off runs that the
-# flows' subc-signoff and top-signoff targets write; for placed data set, for
-# example, CHECKS_SUBC_DB=build/subc/5_2_place.odb CHECKS_SUBC_SPEF=
-# No target here builds anything: a missing input fails the check (exit 2).
 
+# Inputs default to the routed databases and the full sign-off runs; for
+# placed data set, for example, CHECKS_SUBC_DB=build/subc/5_2_place.odb
+# CHECKS_SUBC_SPEF= (empty). No target here builds them: a missing input
+# fails the check (exit 2).
 CHECKS_DIR          ?= $(BUILD)/checks
 MEASURE             := $(ROOT)/scripts/measure
 CHECKS_CASES        := $(ROOT)/tests/cases
@@ -36,7 +23,17 @@ CHECKS_SRAM_LIB     ?= $(BUILD)/top/views/fakeregfile_64x64.lib
 checks: checks-slvt checks-util checks-gray checks-channels checks-scan checks-scan-top checks-reset checks-ir
 
 checks-help:
-	@sed -n 's/^#   //p' $(FLOW_DIR)/checks.mk
+	@echo "make -C flow checks            every measurement below, reports in build/checks/<name>"
+	@echo "make -C flow checks-slvt       SLVT share of the cells of each level, at most 28%"
+	@echo "make -C flow checks-util       partition utilization, 58% within 3 points"
+	@echo "make -C flow checks-gray       Gray pointer crossing: delay at most 800 ps, spread at most 250 ps"
+	@echo "make -C flow checks-channels   plain top channels at most 12 um (the floorplan check, read only)"
+	@echo "make -C flow checks-scan       scan flush of the partition's chains in Verilator, non-scan flops"
+	@echo "make -C flow checks-scan-top   scan flush of all 23 chains from the top's ports, partitions inside"
+	@echo "make -C flow checks-reset      four-state reset simulation of the RTL of each level in Icarus"
+	@echo "make -C flow checks-ir         static IR drop of both sign-off runs summed flat, at most 3% a rail"
+	@echo "make -C flow checks-bad        every check on its committed bad case, which it must fail (CI)"
+	@echo "make -C flow checks-help       this list"
 
 checks-slvt:
 	$(PYTHON) $(MEASURE)/slvt_share.py $(CHECKS_SUBC_DB) $(CHECKS_TOP_DB) \

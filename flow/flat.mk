@@ -1,13 +1,4 @@
-# Flat timing of cpr_top across its partitions (own sta script)
-#
-#   make -C flow flat-timing           flat sta at SS, TT and FF in func and shift, beside the hierarchical figures
-#   make -C flow flat-timing-bad       the flat script on its bad cases: exit 2 twice, then exit 1
-#   make -C flow flat-timing-estimate  netlists and placement-estimate SPEF of both levels' databases (before routing)
-#
-# Data: FLAT_SOURCE=flow (default) reads each level's final netlist and SPEF
-# from its build folder; FLAT_SOURCE=signoff reads a signoff run's
-# OUT/layout/final.v and OUT/parasitics/CORNER.spef; FLAT_SOURCE=estimate
-# reads what flat-timing-estimate wrote. Any path may be set on its own.
+# Flat timing of cpr_top
 
 FLAT_SCRIPTS := $(ROOT)/scripts/flat_timing
 FLAT_CASES   := $(ROOT)/tests/cases/flat_timing
@@ -17,6 +8,7 @@ FLAT_EST_DIR := $(FLAT_DIR)/estimate
 # Two threads, pinned, so that runs repeat exactly beside the flows.
 FLAT_THREADS ?= 2
 
+# Choose the data: the flow's build, a signoff run or flat-timing-estimate
 FLAT_SOURCE       ?= flow
 FLAT_SIGNOFF_TOP  ?= $(BUILD)/signoff/cpr_top
 FLAT_SIGNOFF_SUBC ?= $(BUILD)/signoff/cpr_subc

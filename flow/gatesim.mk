@@ -1,12 +1,6 @@
 # Gate-level deskew simulation of the routed top
-#
-#   make -C flow gatesim-deskew       the 13 deskew cases at SS and FF delays, table in build/gatesim/deskew/report.txt
-#   make -C flow gatesim-deskew-bad   the committed bad case (lanes 7 cycles apart), which must fail
-#
-# Inputs default to the routed netlists and parasitics of both levels; any
-# may be set, e.g. GATESIM_TOP_NETLIST=/path/top/9_final.v. No target here
-# builds them: a missing input fails the run (exit 2).
 
+# No target here builds the inputs: a missing one fails the run (exit 2).
 GATESIM_DIR          ?= $(BUILD)/gatesim
 GATESIM_TOP_NETLIST  ?= $(BUILD)/top/9_final.v
 GATESIM_SUBC_NETLIST ?= $(BUILD)/subc/9_final.v

@@ -1,18 +1,4 @@
 # Hand-off views of cpr_top
-#
-#   make -C flow handoff             GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode
-#   make -C flow handoff-gds         1 the top's GDS with the partitions' layout, checked
-#   make -C flow handoff-abstract    2 abstract LEF of the L
-#   make -C flow handoff-libs        3 Liberty timing model, one session a corner
-#   make -C flow handoff-sdc         4 constraints of each mode and level, as sign-off reads them
-#   make -C flow handoff-check       the models' port arcs against flat timing of the netlists
-#   make -C flow handoff-check-bad   the same check on a model with one arc 100 ps late (must fail)
-#   make -C flow handoff-check-lef   route test of the abstract: edge pins and notch corridors
-#   make -C flow handoff-check-lef-bad  the route test on the abstract covered whole (must fail)
-#   make -C flow handoff-clean       remove build/handoff
-#
-# Inputs default to the routed databases of both levels; no target here builds
-# them. Each is hashed into the stamps, and a missing one stops the stage.
 
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
@@ -23,6 +9,8 @@ HANDOFF_SCRIPTS := $(FLOW_DIR)/scripts/handoff
 HANDOFF_CHECK   := $(ROOT)/scripts/handoff
 HANDOFF_CASES   := $(ROOT)/tests/cases/handoff
 
+# No target here builds these inputs. Each is hashed into the stamps, and a
+# missing one stops the stage.
 HANDOFF_TOP_ODB      ?= $(BUILD)/top/9_final.odb
 HANDOFF_TOP_GDS      ?= $(BUILD)/top/9_final.gds
 HANDOFF_TOP_NETLIST  ?= $(BUILD)/top/9_final.v

@@ -1,12 +1,4 @@
 # Sign-off of both levels from an empty build
-#
-#   make -C flow signoff         partition to GDS, top on its routed views, both sign-off runs, flat timing, own checks, summary
-#   make -C flow signoff-summary the summary table of the last run alone
-#   make -C flow release         both levels' sign-off at the release bars on the built design, against the committed record
-#
-# Every step runs even when an earlier one missed, so that the table shows
-# all that is open; the target fails on any miss. Each step's log and exit
-# status go to build/signoff_all.
 
 SIGNOFF_ALL_DIR := $(BUILD)/signoff_all
 SIGNOFF_STEPS   := $(SIGNOFF_ALL_DIR)/steps.txt
@@ -26,6 +18,8 @@ endef
 
 .PHONY: signoff signoff-summary release
 
+# Every step runs even when an earlier one missed, so that the table shows
+# all that is open; the target fails on any miss.
 signoff:
 	@mkdir -p $(SIGNOFF_ALL_DIR)
 	@rm -f $(SIGNOFF_STEPS)

@@ -1,19 +1,4 @@
 # Partition cpr_subc
-#
-#   make -C flow subc-synth      1 synthesis at SS (SUBC_EB_DEPTH=8|10|12)
-#   make -C flow subc-floorplan  2 die, rows, taps, pins
-#   make -C flow subc-pdn        3 power grid, supply pins on M6
-#   make -C flow subc-scan       4 scan flops and chains
-#   make -C flow subc-gpl        5.1 timing-driven global placement
-#   make -C flow subc-place      5.2 repair, detailed placement, reports, picture
-#   make -C flow subc-views      6 abstract LEF and Liberty at SS, TT and FF
-#   make -C flow subc-ci         stages 1 to 5.1 and the CI checks
-#   make -C flow subc-ci-bad     the CI checks on bad constraints, which they must fail
-#   make -C flow subc-early      signoff --early on the placed database
-#   make -C flow subc-ci-early   signoff --early on the globally placed database (CI)
-#   make -C flow subc-depths     synthesis at EB_DEPTH 8, 10 and 12 for the cell counts
-#   make -C flow subc-times      wall time of each stage
-#   make -C flow subc-clean      remove build/subc
 
 SUBC_TOP     := cpr_subc
 SUBC_DIR     := $(BUILD)/subc

@@ -1,12 +1,4 @@
 # Partition cpr_subc, clock tree to GDS
-#
-#   make -C flow subc-cts          7 clock trees, timing repair at SS and FF
-#   make -C flow subc-route        8.1 global route and repair, 8.2 fill and detailed route
-#   make -C flow subc-final        9 final database, DEF, netlist, SPEF, GDS, reports
-#   make -C flow subc-views-final  10 abstract LEF and Liberty at SS, TT and FF from the routed block
-#   make -C flow subc-images       11 pictures of the routed block: placement, clock trees, routing
-#   make -C flow subc-back         stages 7 to 11
-#   make -C flow subc-signoff      signoff run on the final database, into build/subc/so_full
 
 # Threads
 # Eight threads, pinned, as the front end's, so that runs repeat exactly.

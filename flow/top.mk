@@ -1,19 +1,4 @@
 # Top level cpr_top
-#
-#   make -C flow top             top through placement, reports, picture and floorplan check
-#   make -C flow top-synth       1 synthesis at SS, partitions and SRAMs as black boxes
-#   make -C flow top-views       0 run-time SRAM Liberty without power, partition views or stand-in
-#   make -C flow top-floorplan   2 L outline, macros, channels, pins, blockages, taps
-#   make -C flow top-pdn         3 power grid to M9
-#   make -C flow top-scan        4 scan flops and the top's chains 20 to 22
-#   make -C flow top-place       5 timing-driven placement, repair, detailed placement
-#   make -C flow top-reports     6 timing per clock and class, cells, utilization, picture
-#   make -C flow top-fp-check    floorplan check on the placed database
-#   make -C flow top-fp-bad      floorplan check on its committed bad case (must fail)
-#   make -C flow top-early       signoff --early on TOP_EARLY_INPUT (default: synthesized netlist)
-#   make -C flow top-gatesim-place  signoff gate-level simulation of the synthesized and placed netlists
-#   make -C flow top-times       wall time of each stage
-#   make -C flow top-clean       remove build/top
 
 TOP_NAME     := cpr_top
 TOP_DIR      := $(BUILD)/top

@@ -1,16 +1,4 @@
 # Top level cpr_top, clock tree to GDS
-#
-#   make -C flow top-cts          7 clock trees, balancing, SRAM clocks, repair at SS and FF
-#   make -C flow top-route        8.1 global route and repair, 8.2 fill and detailed route
-#   make -C flow top-eco          8.3 ECO on extracted parasitics, routed again, a round a session while anything fails
-#   make -C flow top-final        9 final database, DEF, netlist, SPEF, merged GDS, reports
-#   make -C flow top-images       10 pictures of the clock trees and the routing
-#   make -C flow top-back         stages 7 to 10
-#   make -C flow top-signoff      signoff run on the final database, into build/top/so_full
-#
-# The partition's views are those of TOP_SUBC_DIR (top.mk), by default the
-# routed partition's, on which the whole top is built. TOP_BACK_REUSE_PLACE=1
-# is a developer shortcut that takes the placed top as it stands.
 
 # Threads: eight, pinned, as the top's other stages
 TOP_BACK_RUN = env $(TOP_ENV) DONT_USE="$(DONT_USE)" $(TOP_BACK_SETTINGS) $(TOP_OPENROAD_RUN)

@@ -1,12 +1,4 @@
-# Floorplan facts of cpr_top, for scripts/floorplan_report.py
-#
-# Inputs:  FP_ODB (a top database), FP_JSON (output path), SUBC_ODB (the
-#          partition's placed database; optional, its utilization is then
-#          reported as not measured)
-# Outputs: FP_JSON: die, rows by quadrant, blockages, obstructions, macros
-#          with their pin centres, what lies in the notch, port groups by
-#          edge, the top's cell area, the partition's utilization. Lengths
-#          in um.
+# Floorplan facts of cpr_top
 
 read_db $::env(FP_ODB)
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# cpr_subc: the subcarrier partition, placed four times under cpr_top
+# cpr_subc sign-off configuration
 
 include = "signoff/cpr_subc.limits.toml"
 design = "designs/cpr_subc.json"

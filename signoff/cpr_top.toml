@@ -1,6 +1,6 @@
-# cpr_top: sign-off configuration of the top level, as implemented.
-# The specification's limits come from the locked file below.
+# cpr_top sign-off configuration
 
+# The specification's limits come from this locked file.
 include = "signoff/cpr_top.limits.toml"
 design = "design.json"
 

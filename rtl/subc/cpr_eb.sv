@@ -1,4 +1,4 @@
-// Elastic buffer from the lane clock into the core clock
+// Elastic buffer, lane to core clock
 
 module cpr_eb #(
   parameter int unsigned EbDepth = 8

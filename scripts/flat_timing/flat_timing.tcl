@@ -1,26 +1,4 @@
-# Static timing of cpr_top across its partitions: one view, corner and mode
-#
-# Inputs (environment, set by flat_timing.py):
-#   FT_VIEW          flat   the top's netlist with the partition's netlist
-#                           linked into every copy, each copy with its SPEF
-#                    top    the top's netlist on the partition's Liberty view
-#                    block  the partition alone
-#   FT_MODE          func or shift, as SIGNOFF_MODE for the SDC
-#   FT_LIBS          Liberty of one corner: the kit's cells first (their
-#                    units, ps and fF, are the session's), then the SRAM's
-#                    and, for the view top, the partition's
-#   FT_SDC           the level's constraints (the top's for flat and top)
-#   FT_TOP_NETLIST, FT_TOP_MODULE, FT_TOP_SPEF
-#   FT_BLOCK_NETLIST, FT_BLOCK_MODULE, FT_BLOCK_SPEF
-#   FT_INSTANCES     the partition's copies in the top (u_sc0 .. u_sc3)
-#   FT_EXCEPTIONS    Tcl with the partition's inner exceptions (flat only)
-#   FT_THREADS
-# Outputs:    lines tagged FT_* on stdout, read by flat_timing.py; any
-#             failure prints FT_ERROR and exits 1
-# Checkpoint: none (reports only)
-#
-# One corner a session: with several loaded, generated clocks and latencies
-# mix the corners (signoff help closing, Every kit).
+# Static timing of cpr_top, one view a session
 
 # The kit's Liberty has timing groups on output pins, which OpenSTA reports
 # once per cell and ignores. A clock gate's held pin set to don't-care (see
@@ -46,6 +24,9 @@ proc env_list {name} {
 
 # Design
 
+# One corner a session: with several loaded, generated clocks and latencies
+# mix the corners (signoff help closing, Every kit). The kit's cells come
+# first in FT_LIBS: their units, ps and fF, are the session's.
 proc read_libs {} {
   foreach lib $::env(FT_LIBS) {
     read_liberty $lib

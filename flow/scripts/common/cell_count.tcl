@@ -1,10 +1,7 @@
 # Cell counts by class and threshold voltage
-#
-# Shared by Yosys (masters parsed from the netlist) and OpenROAD (masters of
-# the database). Classes: buffers, inverters, ties, flops, clock gates, taps
-# and fill, and logic (everything else that switches). The logic figure
-# leaves out buffers, inverters and ties.
 
+# Yosys (masters parsed from the netlist) and OpenROAD (masters of the
+# database) both use these procedures.
 proc cell_class {master} {
   switch -glob -- $master {
     BUF*     { return buffer }

@@ -1,5 +1,4 @@
 # Checks shared by the stages and CI
-# Each returns a list of problems, empty when clean.
 
 # Every instance's supply pins on VDD and VSS, each net in one piece with pins
 # Before a legal placement, cells sit off the rails: legal 0 checks the grid's

@@ -1,7 +1,4 @@
 # Design loading shared by the OpenROAD stages
-#
-# Environment: PLATFORM_DIR, TECH_LEF, CELL_LEFS, LIBS_<CORNER>, DONT_USE,
-# SDC_FILE, OUT_DIR, REPORT_DIR, DESIGN_TOP.
 
 set_thread_count $::env(THREADS)
 

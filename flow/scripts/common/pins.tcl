@@ -1,4 +1,4 @@
-# Pin placement by edge, in a given order, on the layer's tracks
+# Pin placement by edge
 
 # Place pins evenly along one edge between two coordinates (um), in list
 # order: west and east from south to north, north and south from west to east.

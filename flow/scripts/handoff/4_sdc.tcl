@@ -1,4 +1,4 @@
-# Constraints of one level and mode, as sign-off reads them
+# Constraints as sign-off reads them
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 

@@ -1,17 +1,4 @@
 # Views of the routed cpr_subc for the top
-#
-# Inputs:     OUT_DIR/9_final.odb, OUT_DIR/9_final.spef, SDC_FILE,
-#             VIEW (abstract, or a corner: SS, TT or FF)
-# Outputs:    OUT_DIR/views_final/cpr_subc.lef or cpr_subc_VIEW.lib,
-#             REPORT_DIR/10_views_VIEW.txt (clock latency that the view carries),
-#             REPORT_DIR/10_views_VIEW.sdc (the constraints as read)
-# Checkpoint: none (views only)
-#
-# One corner a session: with several loaded, every view takes the slow
-# corner's clock-to-output. The SDC is read without set_driving_cell, which
-# write_timing_model would count into every arc; the stage stops if the
-# constraints as read still hold one. Clocks are propagated through the built
-# tree, so the arcs carry its insertion delay.
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 
@@ -63,10 +50,16 @@ if {$view eq "abstract"} {
   # M7 only
   write_abstract_lef -bloat_occupied_layers [stage_path views_final/$::env(DESIGN_TOP).lef]
 } else {
+  # One corner a session: with several loaded, every view takes the slow
+  # corner's clock-to-output.
   read_corner_libs $view
   set_kit_rc
   read_spef [stage_path 9_final.spef]
+  # Clocks are propagated through the built tree, so the arcs carry its
+  # insertion delay.
   set ::clock_tree_built 1
+  # Read without set_driving_cell, which write_timing_model would count into
+  # every arc
   read_constraints func 1 1
   check_no_driving_cell
 

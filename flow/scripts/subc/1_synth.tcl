@@ -1,8 +1,4 @@
 # Synthesis of cpr_subc
-#
-# Inputs:     RTL_FILES (from designs/cpr_subc.json), EB_DEPTH, LIBS_SS, DONT_USE
-# Outputs:    OUT_DIR/1_synth.v, REPORT_DIR/synth_stat.txt, REPORT_DIR/synth_cells.txt
-# Checkpoint: 1_synth.v, the mapped netlist that floorplan reads
 
 yosys -import
 

@@ -1,8 +1,4 @@
 # Floorplan of cpr_subc
-#
-# Inputs:     OUT_DIR/1_synth.v, SDC_FILE
-# Outputs:    OUT_DIR/2_floorplan.odb, REPORT_DIR/2_floorplan.txt
-# Checkpoint: 2_floorplan.odb (die, rows, tracks, taps, pins)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 

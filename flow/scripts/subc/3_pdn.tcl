@@ -1,8 +1,4 @@
 # Power grid of cpr_subc
-#
-# Inputs:     OUT_DIR/2_floorplan.odb
-# Outputs:    OUT_DIR/3_pdn.odb, REPORT_DIR/3_pdn.txt
-# Checkpoint: 3_pdn.odb (M1 and M2 rails, M5 and M6 straps, supply pins on M6)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/checks.tcl

@@ -1,9 +1,4 @@
 # Scan of cpr_subc
-#
-# Inputs:     OUT_DIR/3_pdn.odb
-# Outputs:    OUT_DIR/4_scan.odb, REPORT_DIR/4_scan_chains.txt,
-#             OUT_DIR/4_scan_chains.tcl (flop order of each chain)
-# Checkpoint: 4_scan.odb (scan flops stitched, cells at a rough placement)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/checks.tcl

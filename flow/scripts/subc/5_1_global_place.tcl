@@ -1,8 +1,4 @@
 # Global placement of cpr_subc
-#
-# Inputs:     OUT_DIR/4_scan.odb, SDC_FILE
-# Outputs:    OUT_DIR/5_1_global_place.odb, REPORT_DIR/5_1_global_place.txt
-# Checkpoint: 5_1_global_place.odb (timing-driven global placement)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/cell_count.tcl

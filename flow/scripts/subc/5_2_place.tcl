@@ -1,9 +1,4 @@
 # Repair and detailed placement of cpr_subc
-#
-# Inputs:     OUT_DIR/5_1_global_place.odb, SDC_FILE
-# Outputs:    OUT_DIR/5_2_place.odb, OUT_DIR/5_2_place.def,
-#             REPORT_DIR/5_2_place.txt, REPORT_DIR/5_2_paths.txt
-# Checkpoint: 5_2_place.odb (legal placement, setup repaired at SS)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/cell_count.tcl

@@ -1,8 +1,4 @@
 # Abstract view of cpr_subc for the top
-#
-# Inputs:     OUT_DIR/5_2_place.odb
-# Outputs:    OUT_DIR/views/cpr_subc.lef
-# Checkpoint: none (view only)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 

@@ -1,9 +1,4 @@
 # Clock trees and timing repair of cpr_subc
-#
-# Inputs:     OUT_DIR/5_2_place.odb, SDC_FILE
-# Outputs:    OUT_DIR/7_cts.odb, REPORT_DIR/7_cts.txt
-# Checkpoint: 7_cts.odb (trees for core_clk and lane_clk, setup and hold
-#             repaired at SS and FF with placement parasitics, legal placement)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/cell_count.tcl

@@ -1,10 +1,4 @@
 # Global route and timing repair of cpr_subc
-#
-# Inputs:     OUT_DIR/7_cts.odb, SDC_FILE
-# Outputs:    OUT_DIR/8_1_global_route.odb, REPORT_DIR/8_1_global_route.txt,
-#             REPORT_DIR/8_1_congestion.rpt
-# Checkpoint: 8_1_global_route.odb (guides on M1 to M6, setup and hold
-#             repaired at SS and FF with global-route parasitics)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/cell_count.tcl

@@ -1,9 +1,4 @@
 # Fill and detailed route of cpr_subc
-#
-# Inputs:     OUT_DIR/8_1_global_route.odb (with its guides)
-# Outputs:    OUT_DIR/8_2_route.odb, REPORT_DIR/8_2_route_drc.rpt,
-#             REPORT_DIR/8_2_route.txt
-# Checkpoint: 8_2_route.odb (every row filled, every net routed on M1 to M6)
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/checks.tcl

@@ -1,12 +1,4 @@
 # Final views of the cpr_subc layout
-#
-# Inputs:     OUT_DIR/8_2_route.odb, SDC_FILE, CELL_GDS, KLAYOUT, DEF2STREAM
-# Outputs:    OUT_DIR/9_final.odb, .def, .v, .spef, .gds,
-#             REPORT_DIR/9_final.txt
-# Checkpoint: 9_final.odb (routed, filled, supplies connected)
-#
-# Fill is placed in 8.2, ahead of detailed routing. The kit has one set of
-# extraction rules, so one SPEF serves every corner; it is read once for each.
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/cell_count.tcl
@@ -31,6 +23,7 @@ proc placed_utilization {} {
     [expr {100.0 * $area / $core_area}]]
 }
 
+# Fill is placed in 8.2, ahead of detailed routing.
 read_db [stage_path 8_2_route.odb]
 read_all_corners
 global_connect
@@ -75,6 +68,8 @@ exec $::env(KLAYOUT) -zz -rd design_name=$::env(DESIGN_TOP) \
   -rd out_file=[stage_path 9_final.gds] -r $::env(DEF2STREAM) >@ stdout 2>@ stderr
 
 # Parasitics
+# The kit has one set of extraction rules, so one SPEF serves every corner;
+# it is read once for each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [stage_path 9_final.spef]

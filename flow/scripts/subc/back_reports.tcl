@@ -1,4 +1,4 @@
-# Loading and reports shared by the stages after placement
+# Shared back-end loading and reports
 
 # Slow, typical and fast corners in one session
 # Repair sees SS and FF together; TT is there for the clock-pin slew rule.

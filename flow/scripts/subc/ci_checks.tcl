@@ -1,9 +1,4 @@
 # CI checks of cpr_subc in one mode
-#
-# Inputs:     OUT_DIR/5_1_global_place.odb, SDC_FILE, CHECK_MODE (func, shift,
-#             or flow: func clocks with scan_en and test_mode free)
-# Outputs:    REPORT_DIR/ci_CHECK_MODE.txt
-# Checkpoint: none; exits non-zero on any problem
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/checks.tcl
@@ -11,6 +6,7 @@ source $::env(FLOW_DIR)/scripts/common/checks.tcl
 set mode $::env(CHECK_MODE)
 load_stage [stage_path 5_1_global_place.odb] SS
 puts "ci: reading the SDC in mode $mode"
+# Mode flow: func clocks with scan_en and test_mode free
 switch $mode {
   func  { read_constraints func 0 }
   shift { read_constraints shift 0 }

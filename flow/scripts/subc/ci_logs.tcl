@@ -1,12 +1,6 @@
 # Log check of the cpr_subc flow for CI
-#
-# Inputs:     LOG_DIR (the stage logs up to global placement and the mode
-#             checks), REPORT_DIR/ci_{func,shift,flow}.txt
-# Outputs:    REPORT_DIR/ci_checks.txt
-# Checkpoint: none; exits non-zero on any problem
-#
-# Run with tclsh.
 
+# Run with tclsh.
 set log_dir $::env(LOG_DIR)
 set report_dir $::env(REPORT_DIR)
 set logs {1_synth 2_floorplan 3_pdn 4_scan 5_1_global_place ci_func ci_shift ci_flow}

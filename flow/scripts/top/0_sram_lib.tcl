@@ -1,13 +1,4 @@
 # SRAM Liberty without power
-#
-# Inputs:     the kit's fakeregfile_64x64 Liberty (argument 1)
-# Outputs:    its run-time copy (argument 2) with no internal_power group and
-#             no cell_leakage_power
-# Checkpoint: none; the copy is rebuilt whenever the kit's file changes
-#
-# The specification counts each delay-line SRAM at a fixed figure, added by
-# sign-off to every instance; the kit's energy tables (1.345 pJ a clock edge)
-# would count it a second time.
 
 lassign $argv source_file target_file
 
@@ -16,6 +7,9 @@ set text [read $handle]
 close $handle
 
 # Drop each internal_power group by brace depth
+# The specification counts each delay-line SRAM at a fixed figure, added by
+# sign-off to every instance; the kit's energy tables (1.345 pJ a clock edge)
+# would count it a second time.
 set kept {}
 set removed 0
 set position 0

@@ -1,9 +1,4 @@
 # Synthesis of cpr_top
-#
-# Inputs:     RTL_FILES (design.json), LIBS_SS, DONT_USE
-# Outputs:    OUT_DIR/1_synth.v, REPORT_DIR/synth_stat.txt, REPORT_DIR/synth_cells.txt
-# Checkpoint: 1_synth.v, the mapped netlist that floorplan reads; cpr_subc and
-#             fakeregfile_64x64 stay black boxes
 
 yosys -import
 

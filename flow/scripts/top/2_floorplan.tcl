@@ -1,14 +1,4 @@
 # Floorplan of cpr_top
-#
-# Inputs:     OUT_DIR/1_synth.v, SDC_FILE, partition views (SUBC_LEF), the
-#             widths STRIP_W, CHANNEL_N, SPINE, CORNER_C1, STRIP_E, SRAM_ROWS
-# Outputs:    OUT_DIR/2_floorplan.odb, REPORT_DIR/2_floorplan.txt
-# Checkpoint: 2_floorplan.odb (L outline, rows, tracks, macros, notch
-#             blockages, taps, pins)
-#
-# The L is the square die S x S whose core polygon leaves out the northeast
-# quarter (the notch): no rows there, a hard placement blockage and a
-# routing obstruction on every metal layer over it.
 
 source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 source $::env(FLOW_DIR)/scripts/common/pins.tcl
@@ -51,6 +41,7 @@ set half [expr {ceil($side_min / 2 / 2.16 - 1e-9) * 2.16}]
 set side [expr {2 * $half}]
 
 # Die and rows: the square die, rows in the L
+# The core polygon leaves out the northeast quarter, the notch.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $side 0 $side $side 0 $side] \
   -core_area [list 0 0 $side 0 $side $half $half $half $half $side 0 $side]

@@ -1,9 +1,4 @@
 # Power grid of cpr_top
-#
-# Inputs:     OUT_DIR/2_floorplan.odb
-# Outputs:    OUT_DIR/3_pdn.odb, REPORT_DIR/3_pdn.txt
-# Checkpoint: 3_pdn.odb (rails on M1 and M2, straps on M5 to M9, supply pins
-#             on M9, partitions joined at their M6 pins, SRAMs at their M4 pins)
 
 source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 

@@ -1,14 +1,4 @@
 # Scan of cpr_top
-#
-# Inputs:     OUT_DIR/3_pdn.odb
-# Outputs:    OUT_DIR/4_scan.odb, REPORT_DIR/4_scan_chains.txt,
-#             OUT_DIR/4_scan_chains.tcl (flop order of each chain)
-# Checkpoint: 4_scan.odb (the top's own flops on scan twins, stitched into
-#             chains 20 and 21 (core_clk) and 22 (axi_clk); cells at a rough
-#             placement)
-#
-# The swap and the stitch follow the partition's stage 4 (flow/scripts/subc/
-# 4_scan.tcl), whose settings are its own: chains 0 to 4, lane and core.
 
 source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 

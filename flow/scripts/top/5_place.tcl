@@ -1,9 +1,4 @@
 # Placement of cpr_top
-#
-# Inputs:     OUT_DIR/4_scan.odb, SDC_FILE
-# Outputs:    OUT_DIR/5_place.odb, OUT_DIR/5_place.def, REPORT_DIR/5_place.txt
-# Checkpoint: 5_place.odb (timing-driven placement, setup repaired at SS,
-#             legal)
 
 source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 source $::env(FLOW_DIR)/scripts/common/reports.tcl

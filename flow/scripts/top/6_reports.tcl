@@ -1,17 +1,10 @@
 # Reports of the placed cpr_top
-#
-# Inputs:     OUT_DIR/5_place.odb, SDC_FILE
-# Outputs:    REPORT_DIR/6_timing.txt (setup per clock and per class, hold,
-#             cells, threshold voltages, utilization by region),
-#             REPORT_DIR/6_paths.txt (the worst path of each clock and class)
-# Checkpoint: none
-#
-# Timing is read in mode func with the SDC as sign-off reads it (scan_en and
-# test_mode held), at SS, with placement parasitics and ideal clocks.
 
 source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 
 read_db [stage_path 5_place.odb]
+# Mode func with the SDC as sign-off reads it (scan_en and test_mode held),
+# at SS, with placement parasitics and ideal clocks
 read_top_libs SS
 read_constraints func 0
 set_kit_rc

@@ -1,24 +1,4 @@
 # Clock tree of cpr_top
-#
-# Inputs:     OUT_DIR/5_place.odb, SDC_FILE, the partition's views
-#             (SUBC_LIBS), TOP_SUBC_LATENCY, SRAM_CLOCK_LEAD, HOLD_MARGIN,
-#             SETUP_MARGIN
-# Outputs:    OUT_DIR/7_cts.odb, REPORT_DIR/7_cts.txt
-# Checkpoint: 7_cts.odb (clock trees built, leaves levelled and balanced,
-#             SRAM clocks on their gates' branches, a tie cell for each
-#             constant load, electrical repair with the test controls free,
-#             setup repaired at SS and hold at SS and FF, legal)
-#
-# core_clk: a trunk from the port at the southwest corner to a root at the
-# L's inner corner; from the root a branch to each partition's core_clk pin,
-# a branch to each delay line's SRAM clock gate, and the register tree of
-# the top's own sinks, its leaves levelled. The top's registers are balanced
-# to the partitions' flops: pin arrival plus the partition's own pin-to-flop
-# latency. Each gate's branch brings its SRAMs' clock pins SRAM_CLOCK_LEAD
-# ahead of the line's registers, through a buffer at the gate and one at
-# each SRAM. axi_clk: its own tree, levelled and delayed to meet core_clk at
-# the register file's crossing registers. Lane clocks: one driver from each
-# port to its partition's pin, no top sinks.
 
 source $::env(FLOW_DIR)/scripts/top/back_common.tcl
 
@@ -390,6 +370,8 @@ lappend lines "Leaves levelled (buffers: [join $levelled {, }])" {*}[latency_lin
 # The top's registers against the partitions' flops: when the partitions'
 # flops come later, the register tree waits behind a delay chain; when the
 # top's registers come later, every branch does.
+# A partition's flops count at its pin arrival plus its own pin-to-flop
+# latency.
 set top_pins [top_register_clock_pins core_clk]
 lassign [arrival_stats $top_pins] count low top_mean high
 lassign [arrival_stats $partition_pins] count low pin_mean pin_latest

@@ -1,14 +1,4 @@
 # Global route and timing repair of cpr_top
-#
-# Inputs:     OUT_DIR/7_cts.odb, SDC_FILE, the partition's Liberty (SUBC_LIBS),
-#             HOLD_MARGIN, SETUP_MARGIN
-# Outputs:    OUT_DIR/8_1_global_route.odb, REPORT_DIR/8_1_global_route.txt,
-#             REPORT_DIR/8_1_congestion.rpt, REPORT_DIR/8_1_congestion_repair.rpt
-# Checkpoint: 8_1_global_route.odb (guides on M2 to M7, clocks on M4 to M7,
-#             setup and hold repaired at SS and FF with global-route parasitics)
-#
-# The partitions' abstracts block M1 to M6 whole, so the top crosses them on
-# M7 alone; M8 and M9 carry only the power mesh.
 
 source $::env(FLOW_DIR)/scripts/top/back_common.tcl
 source $::env(FLOW_DIR)/scripts/common/reports.tcl
@@ -26,6 +16,8 @@ read_built_constraints
 # Layers
 # Signals on M2 to M7 and clocks on M4 to M7, as load_back_stage sets them;
 # a quarter of each layer's capacity held back, the platform's figure.
+# The partitions' abstracts block M1 to M6 whole, so the top crosses them on
+# M7 alone; M8 and M9 carry only the power mesh.
 set_global_routing_layer_adjustment M2-M7 0.25
 # The route stops with an error while overflow remains.
 tee -variable router_text [list global_route -congestion_iterations 50 \

@@ -1,21 +1,4 @@
 # Timing ECO of the routed cpr_top
-#
-# Inputs:     ECO_INPUT (a routed database), ECO_ROUND, ECO_LAST, SDC_FILE,
-#             the partition's Liberty (SUBC_LIBS), ECO_SETUP_MARGIN,
-#             ECO_HOLD_MARGIN
-# Outputs:    ECO_OUTPUT, REPORT_DIR/8_3_eco_round<N>.txt,
-#             REPORT_DIR/8_3_eco_drc.rpt, OUT_DIR/8_3_eco.clean when nothing
-#             fails
-# Checkpoint: none of its own: make runs a round a session and keeps the
-#             last database as 8_3_eco.odb
-#
-# A round: extracted parasitics, fill out, repair, legalization of the new
-# cells alone, the wires of every changed net destroyed, incremental global
-# route, detailed route, fill again. Each round's new buffers and reroutes
-# change what the next one reads (in run m3-eco a slew repair cost a core_clk
-# path 20 ps that only the next extraction showed), so make runs rounds
-# while anything fails. A second incremental global route in one session
-# stopped with RSZ-0074, hence a session a round.
 
 source $::env(FLOW_DIR)/scripts/top/back_common.tcl
 
@@ -60,6 +43,11 @@ proc electrical_violators {} {
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+# One round a session: a second incremental global route in one session
+# stopped with RSZ-0074. Each round's new buffers and reroutes change what
+# the next one reads (in run m3-eco a slew repair cost a core_clk path 20 ps
+# that only the next extraction showed), so make runs rounds while anything
+# fails.
 set round $::env(ECO_ROUND)
 extracted_timing $::env(ECO_INPUT)
 read_built_constraints

@@ -1,16 +1,4 @@
 # Final views of the cpr_top layout
-#
-# Inputs:     OUT_DIR/8_3_eco.odb, SDC_FILE, the partition's views (SUBC_LEF,
-#             SUBC_LIBS) and layout (SUBC_FINAL_GDS), CELL_GDS, SRAM_LEF,
-#             KLAYOUT, DEF2STREAM
-# Outputs:    OUT_DIR/9_final.odb, .def, .v, .spef, .gds,
-#             REPORT_DIR/9_final.txt, REPORT_DIR/9_final_paths.txt
-# Checkpoint: 9_final.odb (routed, filled, supplies connected)
-#
-# The GDS holds the kit's cells and, in each partition, the partition's own
-# layout. The SRAM is the kit's LEF alone: it has no layout, and stays an
-# empty cell, a black box to sign-off. The kit has one set of extraction
-# rules, so one SPEF serves every corner; it is read once for each.
 
 source $::env(FLOW_DIR)/scripts/top/back_common.tcl
 
@@ -65,6 +53,8 @@ write_verilog -remove_cells $physical [stage_path 9_final.v]
 # the vias the GDS would lose every signal via with only a warning), and
 # names the macros' LEFs as well. The macros' cells come out empty; the
 # partition's layout then goes into its cell.
+# The SRAM is the kit's LEF alone: it has no layout, and stays an empty
+# cell, a black box to sign-off.
 set handle [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 set technology [read $handle]
 close $handle
@@ -87,6 +77,8 @@ exec $::env(KLAYOUT) -zz -rd in_gds=[stage_path 9_final_cells.gds] \
 file delete [stage_path 9_final_cells.gds]
 
 # Parasitics
+# The kit has one set of extraction rules, so one SPEF serves every corner;
+# it is read once for each.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [stage_path 9_final.spef]

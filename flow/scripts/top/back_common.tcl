@@ -1,7 +1,4 @@
 # Procedures shared by the top's stages after placement
-#
-# Environment: that of top_common.tcl, and CORNERS (the corners loaded
-# together, SS and FF unless told).
 
 source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 

@@ -1,14 +1,4 @@
-# Merge a hardened block's layout into a streamed top
-#
-# Run by KLayout (klayout -zz -r merge_gds.py) with -rd in_gds=, block_gds=,
-# block=, out_gds=. The top was streamed with the block's cell left empty
-# (GDS_ALLOW_EMPTY); the block's layout, with every cell below it, is copied
-# into that cell. Cells below the block whose names the top already uses (the
-# kit's cells, vias) are copied under new names, so that no shape of one
-# layout lands in a cell of the other.
-#
-# Inputs:  in_gds, block_gds
-# Outputs: out_gds
+# Block layout merge into the top GDS
 
 import sys
 
@@ -30,6 +20,11 @@ def merge(in_gds, block_gds, block, out_gds):
     if not target.is_empty():
         raise SystemExit(f"merge_gds: cell {block} of {in_gds} is not empty")
     instances = target.parent_cells()
+    # The top was streamed with the block's cell left empty (GDS_ALLOW_EMPTY).
+    # The block's layout, with every cell below it, is copied into that cell;
+    # cells whose names the top already uses (the kit's cells, vias) are copied
+    # under new names, so that no shape of one layout lands in a cell of the
+    # other.
     target.copy_tree(block_layout.cell(block))
     if target.is_empty():
         raise SystemExit(f"merge_gds: {block} of {block_gds} drew nothing")
@@ -38,5 +33,7 @@ def merge(in_gds, block_gds, block, out_gds):
           f"({instances} parent cell, bbox {target.dbbox()})")
 
 
+# Run by KLayout: klayout -zz -r merge_gds.py -rd in_gds=... -rd block_gds=...
+# -rd block=... -rd out_gds=...
 merge(in_gds, block_gds, block, out_gds)  # noqa: F821 - set by klayout -rd
 sys.exit(0)

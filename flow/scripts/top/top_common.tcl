@@ -1,7 +1,4 @@
 # Procedures shared by the top's OpenROAD stages
-#
-# Environment: that of flow/scripts/common/load.tcl, and SUBC_LEF, SUBC_LIBS,
-# SRAM_LEF, SRAM_LIB, THREADS.
 
 source $::env(FLOW_DIR)/scripts/common/load.tcl
 source $::env(FLOW_DIR)/scripts/common/checks.tcl

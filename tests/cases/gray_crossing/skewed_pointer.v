@@ -1,5 +1,4 @@
-// Bad case of the Gray crossing check: a four-bit pointer and its first
-// synchronizer stage, with bit 2 delayed by 12 buffers
+// Gray crossing bad case: skewed pointer
 module skewed_pointer (
   input        lane_clk,
   input        core_clk,
@@ -18,6 +17,7 @@ module skewed_pointer (
   INVx1_ASAP7_75t_R inverter_1 (.A(code_n[1]), .Y(code[1]));
   INVx1_ASAP7_75t_R inverter_2 (.A(code_n[2]), .Y(delayed[0]));
   INVx1_ASAP7_75t_R inverter_3 (.A(code_n[3]), .Y(code[3]));
+  // Bit 2 delayed by 12 buffers
   BUFx2_ASAP7_75t_R buffer_0 (.A(delayed[0]), .Y(delayed[1]));
   BUFx2_ASAP7_75t_R buffer_1 (.A(delayed[1]), .Y(delayed[2]));
   BUFx2_ASAP7_75t_R buffer_2 (.A(delayed[2]), .Y(delayed[3]));

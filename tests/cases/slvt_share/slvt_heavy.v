@@ -1,5 +1,4 @@
-// Bad case of the SLVT share check: ten standard cells, three of them SLVT
-// (30%), and a tap that is not counted
+// SLVT share bad case
 module slvt_heavy (
   input  a,
   input  b,
@@ -7,6 +6,8 @@ module slvt_heavy (
   output y
 );
   wire n0, n1, n2, n3, n4, n5, n6, n7, n8;
+  // Ten standard cells, three of them SLVT (30%), and a tap that is not
+  // counted
   TAPCELL_ASAP7_75t_R tap_0 ();
   INVx1_ASAP7_75t_SL inverter_0 (.A(a), .Y(n0));
   NAND2x1_ASAP7_75t_SL nand_0 (.A(n0), .B(b), .Y(n1));
