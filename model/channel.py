@@ -1,21 +1,4 @@
-"""Greenfinch-CPR channel: 16QAM lanes with common laser phase noise.
-
-Each lane word carries four arrival instants s = 4j + t of both
-polarizations (field f = (2t + p)*2 + c). Subcarrier k's data at arrival
-instant s is its transmitted symbol T = s - w_k (w_k its walk-off in
-symbols), and its carrier phase is
-
-    theta_k(s) = phi(s - w_k) + 2*pi*cfo*s/baud + phase0_k + steps
-
-phi is one Wiener process common to the group (laser phase noise moves with
-the data), and the frequency offset turns with arrival time. This is the
-convention under which the broadcast's f_m * W_k term is exact. Additive
-white Gaussian noise is set by Es/N0 per polarization. Components are
-rounded to 7 bits with saturation; ideal levels are -24, -8, 8, 24.
-
-Random numbers come from numpy's legacy RandomState (frozen stream), so a
-seed always gives the same vectors.
-"""
+"""Greenfinch-CPR channel model"""
 import math
 
 import numpy as np
@@ -61,6 +44,7 @@ def make_group(nblocks, seed=1, snr_db=21.0, linewidth_hz=100e3, cfo_hz=0.0,
     phase_ramps: (lane, first block, last block, degrees): a slow
         differential phase drift of that subcarrier, linear in arrival time.
     """
+    # Legacy RandomState: its stream is frozen, so a seed always gives the same vectors
     rng = np.random.RandomState(seed)
     walk = list(walk)
     wmin = min(walk + [0])
@@ -89,6 +73,8 @@ def make_group(nblocks, seed=1, snr_db=21.0, linewidth_hz=100e3, cfo_hz=0.0,
     missing = set(missing_marks)
     lanes = []
     for k in range(nsc):
+        # Phase noise moves with the data (transmitted symbol s - w_k), the frequency offset
+        # turns with arrival time s: the convention under which the broadcast's f_m * W_k term is exact
         tsym = s_idx - walk[k]
         theta = (phi[tsym - t0] + steps_tab[tsym - t0] + cfo_phase
                  + math.radians(phase0_deg[k]))

@@ -1,10 +1,4 @@
-"""Greenfinch-CPR reference model.
-
-Integer, cycle by cycle. SubcCore is the partition from stage c0 onward and
-is bit-exact to the specification; the remaining classes model the partition
-front end (elastic buffer, deskew delay) and the top (delay lines, u_bc,
-u_dsk, applied configuration) at the level of their state and timing.
-"""
+"""Greenfinch-CPR reference model"""
 import os
 import sys
 
@@ -64,6 +58,8 @@ def unpack(word):
 ZERO_FIELDS = (0,) * 16
 
 
+# Bit-exact to the specification; the other classes model the partition front end and the top
+# only at the level of their state and timing
 class SubcCore:
     """Partition datapath from c0: rotators, slicers, loop, NCO, tables.
 

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Greenfinch-CPR loop figures from the reference model.
-
-Prints the phase detector's characteristic, the loop latency, tracking
-jitter and decision errors against linewidth, lock time, the frequency
-pull-in range and a short gain comparison. Deterministic; about a minute
-on two cores. Usage: python3 model/figures.py [--jobs J]
-"""
+"""Greenfinch-CPR loop figures"""
 import argparse
 import itertools
 import math
@@ -108,8 +102,10 @@ def pull_range(pool, kp, ki, step=0.25e6, top=3e6):
 
 
 def main():
-    ap = argparse.ArgumentParser()
-    ap.add_argument('--jobs', type=int, default=2)
+    ap = argparse.ArgumentParser(description='Print the deterministic loop figures of the reference model: phase '
+                                             'detector, latency, jitter and errors against linewidth, lock time, '
+                                             'pull-in range and gains.')
+    ap.add_argument('--jobs', type=int, default=2, help='worker processes (about a minute on two)')
     args = ap.parse_args()
     pool = Pool(args.jobs)
 

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Generate rtl/subc/cpr_trig_pkg.sv: the 512-entry cos/sin tables of the spec.
-
-cos[p] = round(127*cos(2*pi*p/512)), sin[p] = round(127*sin(2*pi*p/512)),
-8-bit two's complement. Fails if any entry is within 1e-6 of a rounding tie.
-"""
+"""Generator of the cos/sin table package"""
 import math
 import os
 import sys

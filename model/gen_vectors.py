@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Greenfinch-CPR test vectors.
-
-Writes tests/cases/cpr_subc_tb/<scenario>/ and tests/cases/cpr_top_tb/<scenario>/
-for every scenario of doc/testplan.rst. Deterministic: same output on every
-run. Usage: python3 model/gen_vectors.py [--depth N] [--only NAME] [--jobs J]
-"""
+"""Greenfinch-CPR test vectors"""
 import argparse
 import math
 import os
@@ -938,10 +933,13 @@ TOP_NAMES = ['workload', 'skew_ends', 'cfo_walkoff', 'master_change',
 
 
 def main():
-    ap = argparse.ArgumentParser()
-    ap.add_argument('--depth', type=int, default=8)
-    ap.add_argument('--only', default=None)
-    ap.add_argument('--jobs', type=int, default=2)
+    ap = argparse.ArgumentParser(description='Write the vectors of every scenario of the Greenfinch-CPR test plan, '
+                                             'the same on every run.',
+                                 epilog='Output: tests/cases/cpr_subc_tb/<scenario>/ and '
+                                        'tests/cases/cpr_top_tb/<scenario>/.')
+    ap.add_argument('--depth', type=int, default=8, help='elastic buffer depth')
+    ap.add_argument('--only', default=None, help='write only the scenario of this name')
+    ap.add_argument('--jobs', type=int, default=2, help='worker processes')
     args = ap.parse_args()
     jobs = [('p', n) for n, _ in PART_SCENARIOS] + [('t', n) for n in TOP_NAMES]
     if args.only:

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""R3 check: the cyclic Gray pointer code of the elastic buffer.
-
-Spec: for N = EB_DEPTH, pointers count modulo 2N; M is the next power of two
-at or above 2N; code(i) = g(i + M/2 - N) with g(x) = x ^ (x >> 1).
-Every neighbour pair, including the wrap 2N-1 -> 0, must differ in one bit,
-all 2N codes must be distinct, and decoding (inverse Gray, minus M/2 - N)
-must give back i.
-
-  python3 model/gray_check.py            cyclic code for 8, 10, 12 (must pass)
-                                         and plain code for 10 (must fail)
-  python3 model/gray_check.py --plain N  plain binary-to-Gray count wrapping
-                                         at 2N: exit 1 if the check fails
-  python3 model/gray_check.py --cyclic N cyclic code for depth N only
-"""
+"""Elastic buffer Gray code check"""
 import sys
 
 
@@ -35,6 +22,8 @@ def next_pow2(x):
     return m
 
 
+# Pointers count modulo 2N and code(i) = g(i + M/2 - N), M the next power of two at or above 2N:
+# the offset makes the wrap 2N-1 -> 0 a one-bit step too
 def cyclic_seq(n):
     m = next_pow2(2 * n)
     off = m // 2 - n
@@ -72,6 +61,12 @@ def check(name, n, seq, off, m):
     return ok
 
 
+USAGE = """usage: gray_check.py [--plain N | --cyclic N]
+  (none)      cyclic code for depth 8, 10, 12 (must pass) and plain code for 10 (must fail)
+  --plain N   plain binary-to-Gray count wrapping at 2N: exit 1 if the check fails
+  --cyclic N  cyclic code for depth N only: exit 1 if the check fails"""
+
+
 def main(argv):
     if len(argv) == 2 and argv[0] == '--plain':
         n = int(argv[1])
@@ -80,7 +75,7 @@ def main(argv):
         n = int(argv[1])
         return 0 if check('cyclic', n, *cyclic_seq(n)) else 1
     if argv:
-        print(__doc__)
+        print(USAGE)
         return 2
     ok = True
     for n in (8, 10, 12):

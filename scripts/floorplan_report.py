@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan check of cpr_top.
-
-Reads the facts of a top database (scripts/floorplan_extract.tcl, run in
-OpenROAD) or a facts file, and checks the floorplan's rules: the L outline
-and its notch, the macros and their arms, the channel widths, each SRAM's
-distance to its partition's delay-line pins, the partition's utilization and
-the ports' edges. Prints one line a rule and exits 1 when any rule fails or
-cannot be judged.
-
-    floorplan_report.py --odb build/top/5_place.odb [--subc-odb ODB] [--out FILE]
-    floorplan_report.py --json tests/cases/floorplan/bad_channel.json
-"""
+"""Floorplan check of cpr_top"""
 import argparse
 import json
 import os
@@ -275,9 +264,14 @@ def check_ports(facts, report, partitions, side, half):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Check the floorplan rules of cpr_top on a database or a facts file.",
+                                     formatter_class=argparse.RawDescriptionHelpFormatter,
+                                     epilog="Rules: the L outline and its notch, the macros and their arms, the\n"
+                                            "channel widths, each SRAM's distance to its partition's delay-line\n"
+                                            "pins, the partition's utilization and the ports' edges.\n"
+                                            "Prints one line a rule; exit 1 when any rule fails or cannot be judged.")
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--odb", help="top database")
+    source.add_argument("--odb", help="top database, whose facts OpenROAD extracts")
     source.add_argument("--json", help="facts file, as the extraction writes it")
     parser.add_argument("--subc-odb", help="the partition's placed database, for its utilization")
     parser.add_argument("--out", help="report file")

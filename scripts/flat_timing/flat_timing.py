@@ -1,33 +1,5 @@
 #!/usr/bin/env python3
-"""Flat static timing of cpr_top across its four partitions, in OpenSTA.
-
-For each corner and mode, one sta session a view (flat_timing.tcl):
-
-  flat   the top's final netlist with the partition's netlist linked into
-         each copy (u_sc0 .. u_sc3); the top's SPEF, then the partition's
-         SPEF once per copy (read_spef -path); the top's constraints, with the
-         partition's exceptions on inner objects applied to each copy
-  top    the top's netlist and SPEF on the partition's Liberty view
-  block  the partition alone, on its own netlist, SPEF and constraints
-
-Clocks are propagated. Per clock: worst setup and hold slack; insertion, the
-least early and greatest late clock arrival at the register clock pins from
-the clock's source port; skew, the spread of the registers' arrivals, each
-midway between early and late. The flat figures are set beside the
-hierarchical ones: the top on the view, with each copy's flops at the copy's
-clock pin plus the partition's own insertion, and slack as the worse of the
-two levels'.
-
-Rules: flat insertion <= 595 ps and flat skew <= 100 ps on every clock
-(Greenfinch-CPR, Targets and measured results; Greenfinch-CPR design review,
-Plan review, first round, R7), and flat setup and hold slack >= 0, at every
-corner and mode run. Exit 0 when all pass, 1 when one fails,
-2 when the run cannot measure (a missing file, a failed session, an unlinked
-instance, an unannotated loaded net, an unclocked register, a clock with no
-register or no path, or a partition exception that cannot be carried over).
-
-    flat_timing.py --top-netlist V --top-spef SPEF --block-netlist V --block-spef SPEF [options]
-"""
+"""Flat timing across the hierarchy"""
 import argparse
 import glob
 import hashlib
@@ -41,7 +13,8 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 
-# The figures' limits (ps): Greenfinch-CPR, Targets and measured results
+# The figures' limits (ps): Greenfinch-CPR, Targets and measured results; Greenfinch-CPR design review,
+# Plan review, first round, R7
 INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
 
@@ -347,6 +320,7 @@ def hierarchical_clock_figures(top, block, instances, clock_maps):
     return result
 
 
+# Hierarchical slack: the worse of the top's on the partition's view and the partition's own
 def hierarchical_slack(top, block, clock, check, instances, clock_maps):
     values = []
     if (clock, check) in top["slack"]:
@@ -397,30 +371,45 @@ class Report:
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--top-netlist", default="build/top/9_final.v")
+    parser = argparse.ArgumentParser(description="Time cpr_top flat across its four partitions in OpenSTA,\n"
+                                                 "beside the hierarchical figures.",
+                                     formatter_class=argparse.RawDescriptionHelpFormatter,
+                                     epilog="Rules: flat insertion and skew within the limits on every clock,\n"
+                                            "flat setup and hold slack >= 0, at every corner and mode run.\n"
+                                            "Exit 0 when all pass, 1 when one fails, 2 when the run cannot\n"
+                                            "measure (a missing file, a failed session, an unlinked instance,\n"
+                                            "an unannotated loaded net, an unclocked register, a clock with no\n"
+                                            "register or no path, or a partition exception that cannot be\n"
+                                            "carried over).")
+    parser.add_argument("--top-netlist", default="build/top/9_final.v", help="the top's final netlist")
     parser.add_argument("--top-spef", default="build/top/9_final.spef",
                         help="{corner} in a SPEF's path stands for SS, TT or FF")
-    parser.add_argument("--block-netlist", default="build/subc/9_final.v")
-    parser.add_argument("--block-spef", default="build/subc/9_final.spef")
+    parser.add_argument("--block-netlist", default="build/subc/9_final.v", help="the partition's final netlist")
+    parser.add_argument("--block-spef", default="build/subc/9_final.spef",
+                        help="the partition's SPEF, read once for each copy")
     parser.add_argument("--top-module", default="cpr_top")
     parser.add_argument("--block-module", default="cpr_subc")
     parser.add_argument("--instances", default="u_sc0,u_sc1,u_sc2,u_sc3", help="the partition's copies")
     parser.add_argument("--clock-map", default="core_clk=core_clk,lane_clk=lane_clk{index}",
                         help="partition clock=top clock; {index} is the copy's number")
-    parser.add_argument("--top-sdc", default="constraints/cpr_top.sdc")
-    parser.add_argument("--block-sdc", default="constraints/cpr_subc.sdc")
-    parser.add_argument("--sram-lib", default="build/top/views/fakeregfile_64x64.lib")
+    parser.add_argument("--top-sdc", default="constraints/cpr_top.sdc", help="the top's constraints")
+    parser.add_argument("--block-sdc", default="constraints/cpr_subc.sdc",
+                        help="the partition's constraints, whose exceptions on inner objects apply to each copy")
+    parser.add_argument("--sram-lib", default="build/top/views/fakeregfile_64x64.lib", help="the SRAM's Liberty")
     parser.add_argument("--views-dir", default="build/subc/views_final", help="the partition's Liberty views")
-    parser.add_argument("--corners", default=",".join(CORNERS))
-    parser.add_argument("--modes", default=",".join(MODES))
-    parser.add_argument("--views", default=",".join(VIEWS), help="flat alone skips the hierarchical figures")
-    parser.add_argument("--insertion-limit", type=float, default=INSERTION_LIMIT_PS)
-    parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT_PS)
+    parser.add_argument("--corners", default=",".join(CORNERS), help="comma-separated corners")
+    parser.add_argument("--modes", default=",".join(MODES), help="comma-separated modes")
+    parser.add_argument("--views", default=",".join(VIEWS),
+                        help="flat (the partition linked into each copy), top (the top on the partition's "
+                             "Liberty view), block (the partition alone); flat alone skips the hierarchical "
+                             "figures")
+    parser.add_argument("--insertion-limit", type=float, default=INSERTION_LIMIT_PS,
+                        help="flat insertion limit on every clock, ps")
+    parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT_PS, help="flat skew limit on every clock, ps")
     parser.add_argument("--limits", help="JSON file with insertion_ps and skew_ps, over the options")
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=2, help="threads of each sta session")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per session")
-    parser.add_argument("--out", default="build/flat_timing", help="folder for the report and logs")
+    parser.add_argument("--out", default="build/flat_timing", help="folder for report.txt, summary.json and the logs")
     args = parser.parse_args()
 
     out_dir = path_from_root(args.out)

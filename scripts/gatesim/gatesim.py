@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate-level deskew simulation of the routed cpr_top."""
+"""Gate-level deskew simulation"""
 import argparse
 import concurrent.futures
 import hashlib
@@ -227,11 +227,14 @@ def run_case(image, arguments, log):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--subc-netlist", required=True)
-    parser.add_argument("--top-spef", required=True)
-    parser.add_argument("--subc-spef", required=True)
+    parser = argparse.ArgumentParser(description="Simulate the deskew cases on the gate-level netlists of the "
+                                                 "routed cpr_top.",
+                                     epilog="Exit 0 when every run passes, 1 when one misses, 2 when the "
+                                            "simulation could not run.")
+    parser.add_argument("--top-netlist", required=True, help="the top's netlist")
+    parser.add_argument("--subc-netlist", required=True, help="the partition's netlist")
+    parser.add_argument("--top-spef", required=True, help="the top's SPEF")
+    parser.add_argument("--subc-spef", required=True, help="the partition's SPEF")
     parser.add_argument("--sram-lib", required=True, help="the SRAM's Liberty")
     parser.add_argument("--libs-ss", default=os.environ.get("LIBS_SS", ""), help="the kit's Liberty at SS")
     parser.add_argument("--libs-ff", default=os.environ.get("LIBS_FF", ""), help="the kit's Liberty at FF")

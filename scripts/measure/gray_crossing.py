@@ -1,26 +1,5 @@
 #!/usr/bin/env python3
-"""Gray write pointer crossing of cpr_subc: delay and bit-to-bit spread.
-
-For each bit of the lane-domain Gray register (u_eb.write_gray_q*) the
-path to its first synchronizer stage (u_eb.u_write_sync.meta_q*/D), timed
-in OpenROAD at SS, mode func, with the SDC's derates:
-
-  data-path delay  the data arrival at D from the launching clock pin, as
-                   set_max_delay -ignore_clock_latency counts it; at most
-                   800 ps for every bit
-  spread           max minus min over the bits of (launch clock arrival +
-                   data-path delay); at most 250 ps
-  spread at capture  the same, each arrival less its capture flop's clock
-                   arrival (rising edge), so that the capture clocks' skew
-                   counts too; at most 250 ps
-
-Before routing the parasitics are placement estimates and the clocks ideal;
-with --spef the clocks are propagated, unless --clocks says otherwise. Each of the four copies of the
-partition is the same block, so one measurement covers every lane crossing.
-
-    gray_crossing.py [DESIGN] [--spef FILE] [--clocks ideal|propagated] [--sdc FILE] [--top NAME]
-    DESIGN: .odb (default build/subc/5_2_place.odb), .def or .v
-"""
+"""Gray write pointer crossing of cpr_subc"""
 import argparse
 import os
 import sys
@@ -29,10 +8,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from measure_common import (CannotMeasure, FLOW_HOME, Report, corner_libs, main_guard, need_file, path_from_root,
                             read_design_tcl, run_openroad, tagged)
 
+# Data-path delay from the launching clock pin, as set_max_delay -ignore_clock_latency counts it
 DELAY_LIMIT_PS = 800.0
 SPREAD_LIMIT_PS = 250.0
 DEFAULT_DESIGN = "build/subc/5_2_place.odb"
 DEFAULT_SDC = "constraints/cpr_subc.sdc"
+# Each of the four copies of the partition is the same block, so one measurement covers every lane crossing
 LAUNCH = "u_eb.write_gray_q*"
 CAPTURE = "u_eb.u_write_sync.meta_q"
 
@@ -96,8 +77,16 @@ def parasitics_tcl(design, spef):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("design", nargs="?", default=DEFAULT_DESIGN, help=".odb, .def or .v")
+    parser = argparse.ArgumentParser(description="Time each bit of the Gray write pointer to its first synchronizer "
+                                                 "stage\nin OpenROAD at SS, mode func, with the SDC's derates.",
+                                     formatter_class=argparse.RawDescriptionHelpFormatter,
+                                     epilog=f"Rules: data-path delay at most {DELAY_LIMIT_PS:.0f} ps for every bit; "
+                                            "spread\n(launch clock arrival plus data-path delay, max minus min over "
+                                            f"the bits)\nat most {SPREAD_LIMIT_PS:.0f} ps, also less each capture "
+                                            "flop's clock arrival.\n"
+                                            "Exit 0 when every rule passes, 1 when one fails, 2 when the\n"
+                                            "measurement cannot be made.")
+    parser.add_argument("design", nargs="?", default=DEFAULT_DESIGN, help=".odb, .def or .v (default %(default)s)")
     parser.add_argument("--sdc", default=DEFAULT_SDC, help="constraints (mode func is set)")
     parser.add_argument("--spef", help="parasitics of the routed design; clocks are then propagated")
     parser.add_argument("--clocks", choices=("ideal", "propagated"),

@@ -1,34 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop of both levels, summed flat, for each rail.
-
-Reads the results of the sign-off command's ir check at each level (the
-folder that a run writes: report.json, and ir/NET.voltage.csv of the top):
-
-  partition  the worst drop inside cpr_subc, from its supply pins, at its
-             own workload's power (items drop/VDD and drop/VSS); budget 1.0%
-  top        the worst drop in the top's grid (same items of cpr_top); budget
-             2.0%; and the top's drop at each partition's supply pins, the
-             worst node of that instance in the top's voltage file
-  flat       for each rail, the worst of the top's own drop and, for each
-             partition u_sc<p>, the top's drop at u_sc<p>'s pins plus the
-             partition's worst drop; at most 3.0% of the supply
-
-The partition's worst drop is added to the top's drop at the pins of each
-copy, not to the top's worst anywhere; the sum of the two worst figures, an
-upper bound, is printed beside it. Drops are shares of the supply, as the
-sign-off command gives them.
-
-The top counts each SRAM at the specification's 1.5 mW through a run-time
-copy of its Liberty without power data: the script checks that the copy has
-no power group and no leakage, and that it is the file the top's run read.
-
-A level whose ir check did not run, or ran with an error, cannot be
-measured: the script then exits 2.
-
-    ir_flat.py [--subc DIR] [--top DIR] [--sram-lib FILE] [--out FILE]
-    defaults: build/signoff/cpr_subc, build/signoff/cpr_top,
-              build/top/views/fakeregfile_64x64.lib
-"""
+"""Static IR drop summed flat"""
 import argparse
 import csv
 import glob
@@ -170,6 +141,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# The top counts each SRAM at the specification's 1.5 mW through a run-time copy of its Liberty,
+# so the copy must hold no power data and be the file that the top's run read
 def check_sram_lib(report, path, top_run):
     """The SRAM's run-time Liberty has no power data, and is the copy that the top's run read."""
     need_file(path, "SRAM Liberty copy")
@@ -196,10 +169,24 @@ def check_sram_lib(report, path, top_run):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--subc", default=DEFAULTS["subc"], help="the partition's sign-off output folder")
-    parser.add_argument("--top", default=DEFAULTS["top"], help="the top's sign-off output folder")
-    parser.add_argument("--sram-lib", default=DEFAULTS["sram_lib"], help="the SRAM's run-time Liberty copy")
+    parser = argparse.ArgumentParser(description="Sum the static IR drop of both levels flat for each rail, from "
+                                                 "the\nresults of the sign-off command's ir check at each level.",
+                                     formatter_class=argparse.RawDescriptionHelpFormatter,
+                                     epilog=f"Rules, as shares of the supply: partition drop at most "
+                                            f"{PARTITION_BUDGET_PCT:.1f}%, top drop\nat most {TOP_BUDGET_PCT:.1f}%, "
+                                            "and on each rail the worst of the top's own drop and,\nfor each "
+                                            "partition, the top's drop at its pins plus the partition's\nworst, "
+                                            f"at most {FLAT_LIMIT_PCT:.1f}%.\n"
+                                            "Exit 0 when every rule passes, 1 when one fails, 2 when the\n"
+                                            "measurement cannot be made (a level whose ir check did not run,\n"
+                                            "or ran with an error).")
+    parser.add_argument("--subc", default=DEFAULTS["subc"],
+                        help="the partition's sign-off output folder, with report.json (default %(default)s)")
+    parser.add_argument("--top", default=DEFAULTS["top"],
+                        help="the top's sign-off output folder, with report.json and ir/NET.voltage.csv "
+                             "(default %(default)s)")
+    parser.add_argument("--sram-lib", default=DEFAULTS["sram_lib"],
+                        help="the SRAM's run-time Liberty copy (default %(default)s)")
     parser.add_argument("--out", help="report file")
     args = parser.parse_args()
 
@@ -230,6 +217,8 @@ def main():
                     f"<= {PARTITION_BUDGET_PCT:.1f}% ({subc['mv']:.2f} mV at {subc['where']})")
         report.rule(top["pct"] <= TOP_BUDGET_PCT, f"{rail} top drop", f"{top['pct']:.3f}%",
                     f"<= {TOP_BUDGET_PCT:.1f}% ({top['mv']:.2f} mV at {top['where']})")
+        # The partition's worst adds to the top's drop at each copy's pins, not to the top's worst anywhere;
+        # the sum of the two worst figures is only an upper bound
         flat = [(top["pct"], f"top's own worst, {top['where']}")]
         for instance in PARTITIONS:
             pct, mv, x, y = at_pins[instance]

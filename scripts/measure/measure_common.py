@@ -1,9 +1,4 @@
-"""Shared parts of the measurement scripts.
-
-Report lines, the verdict and its exit code, OpenROAD runs and the kit's
-Liberty. A measurement that cannot be made raises CannotMeasure: the script
-then prints ERROR and exits 2, never 0.
-"""
+"""Shared parts of the measurement scripts"""
 import glob
 import os
 import subprocess

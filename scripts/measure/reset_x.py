@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check of the RTL of each level in Icarus Verilog.
-
-Builds tb/reset/cpr_subc_reset_tb.sv on the partition's RTL and
-tb/reset/cpr_top_reset_tb.sv on the top's (file lists from
-designs/cpr_subc.json and design.json), with the kit's Verilog model of the
-clock gate read in place, and runs each. A bench fails when a control output
-is X or Z after rst_n is released; its last line is BENCH PASS or BENCH FAIL.
-
-    reset_x.py [--level subc|top|both] [--rtl-root DIR] [--out DIR]
-    --rtl-root: a folder holding a copy of rtl/ (the bad case)
-"""
+"""Four-state reset check"""
 import argparse
 import json
 import os
@@ -48,10 +38,15 @@ def run_level(level, rtl_root, out, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--level", choices=("subc", "top", "both"), default="both")
-    parser.add_argument("--rtl-root", default=".", help="folder that holds rtl/")
-    parser.add_argument("--out", default="build/checks/reset_x", help="work folder")
+    parser = argparse.ArgumentParser(description="Run each level's reset bench on its RTL in Icarus Verilog, with "
+                                                 "the kit's\nVerilog model of the clock gate.",
+                                     formatter_class=argparse.RawDescriptionHelpFormatter,
+                                     epilog="A bench fails when a control output is X or Z after rst_n is released.\n"
+                                            "Exit 0 when every bench passes, 1 when one fails, 2 when the\n"
+                                            "measurement cannot be made.")
+    parser.add_argument("--level", choices=("subc", "top", "both"), default="both", help="levels to check")
+    parser.add_argument("--rtl-root", default=".", help="folder that holds rtl/ (a copy of rtl/ for the bad case)")
+    parser.add_argument("--out", default="build/checks/reset_x", help="work folder, with report.txt")
     args = parser.parse_args()
     rtl_root = path_from_root(args.rtl_root)
     out = path_from_root(args.out)

@@ -1,37 +1,5 @@
 #!/usr/bin/env python3
-"""Scan flush of each level's netlist in Verilator, and its non-scan flops.
-
-Level subc: writes the scan-stitched netlist of a cpr_subc database
-(write_verilog in a scratch OpenROAD session, taps, fill and decap left
-out), reads the
-flow's chain list, and runs tb/scan/cpr_subc_scan_tb.sv: every chain shifts a
-pattern in shift mode and must return it after its length in cycles,
-inverted where the chain inverts.
-
-Level top: writes the cpr_top database's netlist the same way and joins the
-partition's netlist to it, so that each u_sc<p> is the partition's own
-stitched logic. Chain 5p + c of the top is the partition's chain c between
-the top's ports scan_in[5p + c] and scan_out[5p + c]; chains 20 to 22 are the
-top's own, from the top flow's chain list. tb/scan/cpr_top_scan_tb.sv
-flushes all 23 from the top's ports.
-
-The kit's scan flops have only QN, so each flop inverts and a chain inverts
-when it holds an odd number of them. Cells are models that Yosys writes from
-the kit's Liberty (read_liberty, SS, every flavour); the clock gate, which
-read_liberty leaves out, is tb/scan/ICGx1_ASAP7_75t_R.sv, and the SRAM is
-its RTL model. The kit's own Verilog models are not used: in Verilator their
-flops pass a bit through a whole chain in one edge.
-
-Rules: every scan flop sits in a chain; the only storage cells that are not
-scan flops are the flops of the level's reset synchronizers (the instances
-of cpr_reset_sync in its RTL), which are listed; every chain returns its
-pattern.
-
-    scan_flush.py [--level subc|top] [--subc-db DB | --subc-netlist V] [--subc-chains TCL]
-                  [--top-db DB | --top-netlist V] [--top-chains TCL] [--out DIR] [--write-only]
-    defaults: build/subc/5_2_place.odb, build/subc/4_scan_chains.tcl,
-              build/top/5_place.odb, build/top/4_scan_chains.tcl
-"""
+"""Scan flush of each level's netlist"""
 import argparse
 import os
 import re
@@ -41,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from measure_common import (ROOT, THREADS, CannotMeasure, Report, corner_libs, main_guard, need_file,
                             path_from_root, run_openroad, run_tool)
 
+# Yosys's read_liberty leaves out the kit's clock gate, so it has a model of its own
 CLOCK_GATE = os.path.join(ROOT, "tb", "scan", "ICGx1_ASAP7_75t_R.sv")
 SRAM_MODEL = os.path.join(ROOT, "rtl", "macros", "fakeregfile_64x64.sv")
 PARTITIONS = 4
@@ -115,6 +84,8 @@ def reset_sync_instances(rtl):
     return names
 
 
+# The kit's own Verilog models are not used: in Verilator their flops pass a bit through a whole chain
+# in one edge
 def cell_models(out):
     """Write the cells' models from Liberty; return, for each cell, whether it has QN but no Q."""
     models = os.path.join(out, "cells.v")
@@ -178,6 +149,7 @@ def check_models(cells, known, where):
             raise CannotMeasure(f"{where}: no model for {master} ({name})")
 
 
+# The kit's scan flops have only QN, so a chain inverts when it holds an odd number of them
 def chain_polarities(chains, cells, inverting, where):
     """Length and polarity of each chain, each flop checked to be in the netlist."""
     result = {}
@@ -213,15 +185,26 @@ def storage_rules(report, module, cells, chains, sync_instances):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--level", choices=("subc", "top"), default="subc")
-    parser.add_argument("--subc-db", help="the partition's database")
+    parser = argparse.ArgumentParser(description="Flush every scan chain of a level's stitched netlist in Verilator, "
+                                                 "and list\nits non-scan flops.",
+                                     formatter_class=argparse.RawDescriptionHelpFormatter,
+                                     epilog="Rules: every scan flop sits in a chain; the only storage cells that are\n"
+                                            "not scan flops are the flops of the level's reset synchronizers; every\n"
+                                            "chain returns its pattern after its length in cycles, inverted where\n"
+                                            "the chain inverts. At level top, each u_sc<p> is the partition's own\n"
+                                            "stitched netlist.\n"
+                                            "Exit 0 when every rule passes, 1 when one fails, 2 when the\n"
+                                            "measurement cannot be made.")
+    parser.add_argument("--level", choices=("subc", "top"), default="subc", help="level to flush")
+    parser.add_argument("--subc-db", help=f"the partition's database (default {DEFAULTS['subc_db']})")
     parser.add_argument("--subc-netlist", help="a written partition netlist, in place of its database")
-    parser.add_argument("--subc-chains", default=DEFAULTS["subc_chains"], help="the partition flow's chain list")
-    parser.add_argument("--top-db", help="the top's database")
+    parser.add_argument("--subc-chains", default=DEFAULTS["subc_chains"],
+                        help="the partition flow's chain list (default %(default)s)")
+    parser.add_argument("--top-db", help=f"the top's database (default {DEFAULTS['top_db']})")
     parser.add_argument("--top-netlist", help="a written top netlist, in place of its database")
-    parser.add_argument("--top-chains", default=DEFAULTS["top_chains"], help="the top flow's chain list")
-    parser.add_argument("--out", default="build/checks/scan_flush", help="work folder")
+    parser.add_argument("--top-chains", default=DEFAULTS["top_chains"],
+                        help="the top flow's chain list (default %(default)s)")
+    parser.add_argument("--out", default="build/checks/scan_flush", help="work folder, with report.txt")
     parser.add_argument("--write-only", action="store_true", help="write the netlists and stop")
     args = parser.parse_args()
 
@@ -265,6 +248,7 @@ def main():
         copies = sorted(name for name, master in top_cells.items() if master == "cpr_subc")
         if copies != [f"u_sc{p}" for p in range(PARTITIONS)]:
             raise CannotMeasure(f"cpr_top: partitions {copies}, expected u_sc0 to u_sc{PARTITIONS - 1}")
+        # Chain 5p + c of the top is the partition's chain c in u_sc<p>; chains 20 to 22 are the top's own
         for p in range(PARTITIONS):
             for c, (length, inverting_flops, polarity) in subc.items():
                 lengths[PARTITION_CHAINS * p + c] = (length, polarity)

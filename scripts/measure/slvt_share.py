@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells of one level or more.
-
-Counts the instances of the kit's standard cells (masters named
-*_ASAP7_75t_L, _R or _SL) in a database or a netlist: taps (TAPCELL*), fill
-and decap (FILLER*, DECAP*) aside, and hard macros (the partitions, the
-SRAMs) not counted, since they are no cells of that level. The share is
-SLVT cells (suffix _SL) over all counted cells, at most 28% at each level.
-
-    slvt_share.py [INPUT ...]     .odb or .v; default: both placed databases
-"""
+"""SLVT share of the standard cells"""
 import argparse
 import collections
 import os
@@ -22,6 +13,7 @@ LIMIT_PCT = 28.0
 DEFAULTS = ["build/subc/5_2_place.odb", "build/top/5_place.odb"]
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 FLAVOUR = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+# Taps, fill and decap are set aside; hard macros (the partitions, the SRAMs) are no cells of the level
 SET_ASIDE = ("TAPCELL", "FILLER", "DECAP")
 
 MASTERS_TCL = """
@@ -125,8 +117,14 @@ def measure(path, report, log_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("inputs", nargs="*", default=DEFAULTS, help="databases (.odb) or netlists (.v)")
+    parser = argparse.ArgumentParser(description="Count the kit's standard cells of each level by threshold voltage "
+                                                 "and check\nthe SLVT share.",
+                                     formatter_class=argparse.RawDescriptionHelpFormatter,
+                                     epilog=f"Rule: SLVT cells over all counted cells at most {LIMIT_PCT:.0f}% at each "
+                                            "level.\nExit 0 when every rule passes, 1 when one fails, 2 when the\n"
+                                            "measurement cannot be made.")
+    parser.add_argument("inputs", nargs="*", default=DEFAULTS,
+                        help="databases (.odb) or netlists (.v); default: both placed databases")
     parser.add_argument("--out", help="report file")
     parser.add_argument("--log-dir", default="build/checks/logs", help="tool logs")
     args = parser.parse_args()

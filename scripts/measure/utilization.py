@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of the partition cpr_subc.
-
-The area of the placed standard cells, taps included, over the core area
-(the rows' bounding box that the floorplan sets). Fill and decap (LEF class
-CORE SPACER) stand aside, so that a routed and filled database reads the
-same as before fill. The specification's figure is 58%; it is held within
-3 points (55% to 61%), the band of the top's floorplan check.
-
-    utilization.py [DATABASE]     .odb or .def; default: build/subc/5_2_place.odb
-"""
+"""Utilization of the partition cpr_subc"""
 import argparse
 import os
 import sys
@@ -17,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from measure_common import (CannotMeasure, Report, main_guard, need_file, path_from_root, read_design_tcl,
                             run_openroad, tagged)
 
+# The specification's figure, held within the band of the top's floorplan check
 TARGET_PCT = 58.0
 TOLERANCE_POINTS = 3.0
 DEFAULT = "build/subc/5_2_place.odb"
@@ -59,8 +51,15 @@ puts "UNPLACED $unplaced"
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("database", nargs="?", default=DEFAULT, help="the partition's database")
+    parser = argparse.ArgumentParser(description="Check the area of the partition's placed standard cells, taps "
+                                                 "included,\nover its core area.",
+                                     formatter_class=argparse.RawDescriptionHelpFormatter,
+                                     epilog=f"Rule: {TARGET_PCT - TOLERANCE_POINTS:.0f}% to "
+                                            f"{TARGET_PCT + TOLERANCE_POINTS:.0f}%, fill and decap aside.\n"
+                                            "Exit 0 when every rule passes, 1 when one fails, 2 when the\n"
+                                            "measurement cannot be made.")
+    parser.add_argument("database", nargs="?", default=DEFAULT,
+                        help="the partition's database, .odb or .def (default %(default)s)")
     parser.add_argument("--out", help="report file")
     parser.add_argument("--log-dir", default="build/checks/logs", help="tool logs")
     args = parser.parse_args()
@@ -82,6 +81,7 @@ def main():
         raise CannotMeasure(f"{areas['macros'][0]} macros in the partition, which has none")
 
     core = width * height
+    # Fill and decap stand aside, so that a routed and filled database reads the same as before fill
     used = areas["cells"][1] + areas["taps"][1]
     percent = 100.0 * used / core
     low = TARGET_PCT - TOLERANCE_POINTS

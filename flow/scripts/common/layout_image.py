@@ -1,9 +1,4 @@
-"""Layout picture of a placed block.
-
-Draws every placed instance of a DEF as a box coloured by its class
-(flops, buffers and inverters, logic by threshold voltage, taps) with the
-die outline and the pins, and renders it with KLayout to a PNG.
-"""
+"""Layout picture of a placed block"""
 import argparse
 import re
 
@@ -80,11 +75,13 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--width", type=int, default=1600)
+    parser = argparse.ArgumentParser(description="Draw the placed instances of a DEF as a PNG, coloured by class.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEFs that give the cell and macro sizes")
+    parser.add_argument("--out", required=True,
+                        help="PNG of the instances (flops, buffers and inverters, logic by threshold voltage, "
+                             "taps), the die outline and the pins")
+    parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)

@@ -1,18 +1,4 @@
-"""Pictures of the routed cpr_subc: clock trees and routing.
-
-Stage 11 of the partition's back end.
-Inputs:  the routed DEF (9_final.def), the technology and cell LEFs.
-Outputs: a PNG of the clock nets' wires over the flops and clock buffers
-         (--clock), and a PNG of the signal wires by layer beside a map of
-         routing use, wire length over track length in square tiles, of the
-         busiest layer in each tile (--routing).
-Checkpoint: none (pictures only).
-
-Colours. Clock picture: core_clk tree red, lane_clk blue, the branch behind
-the clock gate orange, flops grey, clock buffers black. Routing picture: M2
-blue, M3 red, M4 green, M5 amber, M6 purple; use from white (0%) to red
-(100% and over) in steps of 10%.
-"""
+"""Pictures of the routed cpr_subc"""
 import argparse
 import os
 import re
@@ -231,13 +217,19 @@ def draw_routing(die, nets, pitches, path, width):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--tech-lef", required=True)
+    parser = argparse.ArgumentParser(description="Draw the clock trees and the routing of the routed cpr_subc.")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF (9_final.def)")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the routing pitches")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
-    parser.add_argument("--clock", required=True, help="PNG of the clock trees")
-    parser.add_argument("--routing", required=True, help="PNG of the routing and its use")
-    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--clock", required=True,
+                        help="PNG of the clock trees: core_clk red, lane_clk blue, the branch behind the clock "
+                             "gate orange, over the flops (grey) and clock buffers (black)")
+    parser.add_argument("--routing", required=True,
+                        help="PNG of the signal wires by layer (M2 blue, M3 red, M4 green, M5 amber, M6 purple) "
+                             "beside the routing use of the busiest layer in each tile, wire length over track "
+                             "length, white (0%%) to red (100%% and over) in steps of 10%%")
+    parser.add_argument("--width", type=int, default=1600,
+                        help="clock picture width in pixels; the routing picture is twice as wide")
     args = parser.parse_args()
 
     units, die, components, nets = read_def(args.def_file)

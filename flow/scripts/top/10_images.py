@@ -1,21 +1,4 @@
-"""Pictures of the routed cpr_top: clock trees and routing.
-
-Stage 10 of the top's back end.
-Inputs:  the routed DEF (9_final.def), the technology LEF, the cell and
-         macro LEFs.
-Outputs: a PNG of the clock nets' wires over the flops, clock cells and
-         macros (--clock), and a PNG of the signal wires by layer beside a
-         map of routing use, wire length over track length in square tiles,
-         of the busiest layer in each tile (--routing).
-Checkpoint: none (pictures only).
-
-Colours. Clock picture: core_clk trunk, root and partition branches red,
-its register tree orange, the SRAM gates' branches and the SRAM clocks
-behind the gates green, axi_clk blue, the lane clocks purple; flops grey,
-clock cells black, partitions and SRAMs outlined. Routing picture: M2 blue,
-M3 red, M4 green, M5 amber, M6 purple, M7 cyan; use from white (0%) to red
-(100% and over) in steps of 10%.
-"""
+"""Pictures of the routed cpr_top"""
 import argparse
 import os
 import re
@@ -259,14 +242,23 @@ def draw_routing(die, components, sizes, macros, nets, pitches, path, width):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--tech-lef", required=True)
+    parser = argparse.ArgumentParser(description="Draw the clock trees and the routing of the routed cpr_top.")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF (9_final.def)")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the routing pitches")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
-    parser.add_argument("--macros", nargs="+", default=["cpr_subc", "fakeregfile_64x64"])
-    parser.add_argument("--clock", required=True, help="PNG of the clock trees")
-    parser.add_argument("--routing", required=True, help="PNG of the routing and its use")
-    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--macros", nargs="+", default=["cpr_subc", "fakeregfile_64x64"],
+                        help="masters drawn as outlined macros")
+    parser.add_argument("--clock", required=True,
+                        help="PNG of the clock trees: core_clk trunk, root and partition branches red, its "
+                             "register tree orange, the SRAM gates' branches and the SRAM clocks behind the "
+                             "gates green, axi_clk blue, the lane clocks purple; flops grey, clock cells black, "
+                             "partitions and SRAMs outlined")
+    parser.add_argument("--routing", required=True,
+                        help="PNG of the signal wires by layer (M2 blue, M3 red, M4 green, M5 amber, M6 purple, "
+                             "M7 cyan) beside the routing use of the busiest layer in each tile, wire length "
+                             "over track length, white (0%%) to red (100%% and over) in steps of 10%%")
+    parser.add_argument("--width", type=int, default=1600,
+                        help="clock picture width in pixels; the routing picture is twice as wide")
     args = parser.parse_args()
 
     die, components, nets = read_def(args.def_file)

@@ -1,12 +1,4 @@
-"""Report excerpts of the top's back end for runs/m2/top.
-
-Cuts the sections named below from the reports of the flow's stages 7 to 9
-(build/top/reports) and, when given, the verdict table of a sign-off run's
-report.json, into short text files beside this script, each headed by its
-source. Run from the project's root:
-
-    python3 runs/m2/top/excerpts.py [--signoff build/top/so_full/report.json]
-"""
+"""Report excerpts of the top's back end"""
 import argparse
 import json
 import os
@@ -118,8 +110,11 @@ def signoff(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--signoff", help="report.json of a sign-off run")
+    parser = argparse.ArgumentParser(description="Cut excerpts of the top's stage 7 to 9 reports into text files "
+                                                 "beside this script.",
+                                     epilog="Run from the project's root: the reports are read from "
+                                            "build/top/reports, and each excerpt is headed by its source.")
+    parser.add_argument("--signoff", help="report.json of a sign-off run, whose verdict table is cut too")
     args = parser.parse_args()
     clock_tree()
     congestion()

@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Write two bad cases of the Gray crossing check: slow_pointer.v, skewed_capture.v.
-
-Each is a four-bit Gray pointer in the lane domain and its first
-synchronizer stage, named as in cpr_subc, timed with skewed_pointer.sdc:
-
-  slow_pointer.v     every bit behind 30 buffers: each path is longer than
-                     the 800 ps bound while the bits stay together
-  skewed_capture.v   bit 2's stage clocked through 12 buffers, the data
-                     paths equal: only the spread against the capture
-                     clocks fails (timed with propagated clocks)
-
-    gen_pointer_cases.py      writes both beside itself
-"""
+"""Generator of the Gray crossing bad cases"""
 import os
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -71,6 +59,7 @@ def skewed_capture():
     return lines + ["endmodule", ""]
 
 
+# Both cases are timed with skewed_pointer.sdc and written beside this script
 def main():
     for name, lines in (("slow_pointer.v", slow_pointer()), ("skewed_capture.v", skewed_capture())):
         with open(os.path.join(HERE, name), "w") as handle:

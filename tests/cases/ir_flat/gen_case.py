@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Write the flat IR check's bad case: each level's sign-off results.
-
-subc/report.json and top/report.json in the form that the sign-off command
-writes for its ir check (items drop/VDD and drop/VSS), and the top's
-ir/VDD.voltage.csv and ir/VSS.voltage.csv in the form of OpenROAD's
-analyze_power_grid. The partition drops 0.8% on VDD; the top drops 2.5% at
-its worst and 2.4% at u_sc2's pins, so the flat VDD drop is 3.2%. The top's
-run lists fakeregfile_64x64.lib of this folder among its inputs, by its
-SHA-256, as a run lists the files it read.
-
-    gen_case.py      writes the files beside itself
-"""
+"""Generator of the flat IR bad case"""
 import hashlib
 import json
 import os
@@ -19,6 +8,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 SUPPLY = 0.7
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 
+# The partition drops 0.8% on VDD and the top 2.4% at u_sc2's pins (2.5% at its worst),
+# so the flat VDD drop is 3.2%
 SUBC_ITEMS = [("VDD", 0.8, "u_loop.sum_q[3]_reg", 51.2, 37.8), ("VSS", 0.75, "u_loop.sum_q[5]_reg", 50.9, 36.7)]
 TOP_ITEMS = [("VDD", 2.5, "u_bc.phase_q[0]_reg", 140.3, 120.1), ("VSS", 1.5, "u_bc.phase_q[1]_reg", 140.5, 121.2)]
 # Top nodes: instance, layer, x, y, voltage
@@ -44,6 +35,7 @@ def run(name, items, inputs):
             "inputs": inputs}
 
 
+# Voltage file in the form of OpenROAD's analyze_power_grid
 def write_voltages(path, rail, nodes):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -52,6 +44,7 @@ def write_voltages(path, rail, nodes):
 
 
 def main():
+    # The top's run lists this folder's SRAM Liberty by its SHA-256, as a run lists the files it read
     with open(os.path.join(HERE, "fakeregfile_64x64.lib"), "rb") as handle:
         sram = hashlib.sha256(handle.read()).hexdigest()
     os.makedirs(os.path.join(HERE, "subc"), exist_ok=True)

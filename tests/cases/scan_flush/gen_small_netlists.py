@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Write the scan flush's small cases: small_subc.v, small_top.v and their chain lists.
-
-Netlists in the form that OpenROAD's write_verilog writes, with the ports of
-cpr_subc and cpr_top, short chains of the kit's scan flops and the reset
-synchronizers' plain flops, so that the check and its bad cases (the sed
-scripts of this folder) run without the flow's build.
-
-    gen_small_netlists.py      writes the four files beside itself
-"""
+"""Generator of the scan flush's small cases"""
 import os
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -125,6 +117,8 @@ def write_chains(path, chains, what):
             handle.write(f"set scan_chain({chain}) {{{items}}}\n")
 
 
+# Netlists in the form of OpenROAD's write_verilog, so that the check and its bad cases run without the
+# flow's build
 def main():
     write_netlist(os.path.join(HERE, "small_subc.v"), [
         "// Scan flush case: cpr_subc's ports, five short chains of the kit's scan",
