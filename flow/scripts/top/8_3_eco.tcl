@@ -136,8 +136,8 @@ foreach inst $locked {
   }
 }
 
-# Wires of every net whose pins changed or moved go; the router lays them again
-# A swap between Vt flavours keeps the cell's layout, and its wires stay.
+# Count the nets whose pins changed or moved
+# A swap between Vt flavours keeps the cell's layout and counts as no move.
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
@@ -158,101 +158,12 @@ foreach net [$block getNets] {
     }
   }
   if {$moved} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr changed
   }
 }
 global_route -end_incremental
-set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Route, clearing the nets of any cell whose pin loses its access
-# The router can stop on DRT-1231 at a pin of an untouched cell beside a
-# moved one (run m4-signoff, bci_freq[48]_reg/SE); with that cell's wires
-# gone it routes. Markers that 64 iterations leave get the same treatment:
-# the wires of the nets they name go, and the router lays them again (21
-# shorts on M3 at the west edge between scan_in[20] and an unchanged net,
-# the same run).
-set cleared {}
-set markers 0
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc [report_path 8_3_eco_drc.rpt] -droute_end_iter 64 -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-
-  # Clear the cell of a pin without access
-  if {$failed} {
-    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log -> pin_inst]} {
-      error "ECO: detailed_route: $message"
-    }
-    set inst [$block findInst [string map {\\ {}} $pin_inst]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $pin_inst]
-    }
-    if {$inst eq "NULL"} {
-      error "ECO: no instance $pin_inst for DRT-1231"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr changed
-    }
-    lappend cleared [$inst getName]
-    puts "ECO: DRT-1231 at [$inst getName]; its nets' wires destroyed, routing again"
-    continue
-  }
-
-  # Count the markers left
-  set report_text ""
-  if {[file exists [report_path 8_3_eco_drc.rpt]]} {
-    set handle [open [report_path 8_3_eco_drc.rpt]]
-    set report_text [read $handle]
-    close $handle
-  }
-  set markers [regexp -all -line {^\s*violation type:} $report_text]
-  if {$markers == 0 || $attempt == 5} {
-    break
-  }
-
-  # Clear the nets that the markers name, with new guides
-  # In their old guides the same markers came back (both nets of the
-  # shorts shared one column of M3 over 38 um).
-  set marker_nets {}
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report_text] {
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni $marker_nets} {
-        lappend marker_nets $name
-      }
-    }
-  }
-  set destroyed 0
-  global_route -start_incremental
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  global_route -end_incremental
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  if {$destroyed == 0} {
-    break
-  }
-  lappend cleared {*}$marker_nets
-  puts "ECO: $markers router markers on [llength $marker_nets] nets; their wires destroyed, routing again"
-}
-if {$failed} {
-  error "ECO: detailed_route stopped on DRT-1231 five times"
-}
-
-# Fill again, as in 8.2
+# Fill again, before routing as in 8.2
 set fillers {}
 foreach flavour {L R SL} {
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -267,9 +178,34 @@ if {[llength $problems]} {
   error "ECO: [join $problems {; }]"
 }
 
+# Route every signal net again in its guides
+# An incremental detailed_route on this database stopped on DRT-1231 at a
+# pin of an untouched cell, and with that cell's wires gone, at another one
+# in the next pass (first tries of run m4-signoff): a worker finds no access
+# point of the pin inside its box when the net comes with its old wires.
+# From no wires, as in 8.2, every net is routed afresh in the guides of the
+# incremental global route.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc [report_path 8_3_eco_drc.rpt] -droute_end_iter 64 \
+  -drc_report_iter_step 10 -verbose 1
+
+# Count the markers left
+set markers 0
+if {[file exists [report_path 8_3_eco_drc.rpt]]} {
+  set handle [open [report_path 8_3_eco_drc.rpt]]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+
 lappend lines "Round $round: setup margin $setup_margin ps, hold margin $hold_margin ps; \
-[expr {[llength [$block getInsts]] - [dict size $places]}] cells more (fill included), $changed nets routed again; \
-router markers after the last iteration: $markers; cells and nets cleared for the router: [llength $cleared] $cleared"
+[expr {[llength [$block getInsts]] - [dict size $places]}] cells more (fill included), $changed nets changed; \
+$rerouted nets routed again from no wires; router markers after the last iteration: $markers"
 write_report 8_3_eco_round$round.txt [join $lines "\n"]
 
 # Written before extraction, which drops the router's patches; a database
