@@ -178,16 +178,17 @@ The constraints
 
 Each file is ``write_sdc`` from an OpenROAD session of the level's routed
 database and SPEF at SS, TT and FF together, with ``SIGNOFF_MODE`` set to
-the mode and the constraints read as sign-off reads them: clocks
-propagated, ``scan_en`` and ``test_mode`` held, drivers and loads set. This
-was chosen over the committed SDC with its mode fixed: that file sources
-the sign-off command's helper, which you do not have, and finds its port
-budgets' reference registers at run time. The written file names every
-object: each port budget counts from the clock pin of the register nearest
-the mean clock arrival at all three corners (``u_bc.s2_walk_q[20]_reg`` for
-core_clk and ``u_regs.w_data_q[2]_reg`` for axi_clk in the top). Sign-off,
-one corner a session, may pick a neighbour of the same arrival. The
-SRAM's derate lines appear once for each corner read; they are the same.
+the mode and the constraints read as sign-off reads them: clocks propagated,
+``scan_en`` and ``test_mode`` held, drivers and loads set. This was chosen
+over the committed SDC with its mode fixed: that file sources the sign-off
+command's helper, which you do not have, and finds its port budgets'
+reference registers at run time. The written file names every object: each
+port budget counts from the clock pin of the register nearest the mean clock
+arrival at all three corners (``u_dl1.ram_hi.write_data[3]_reg`` for
+core_clk and ``u_regs.delay_q[3]_reg`` for axi_clk in the top, run
+m4-handoff). Sign-off, one corner a session, may pick a neighbour of the
+same arrival. The SRAM's derate lines appear once for each corner read; they
+are the same.
 
 For flat timing across the levels, apply the partition's constraints' inner
 exceptions to each copy, as described in Greenfinch-CPR flat timing, What a
@@ -216,7 +217,7 @@ on every clock: it is all the margin a hold check keeps for errors of the
 views, and a model's clock-to-output arc serves your hold checks as well as
 your setup checks.
 
-.. list-table:: Model against flat, run m3-handoff (SS, rising edge; worst
+.. list-table:: Model against flat, run m4-handoff (SS, rising edge; worst
    difference over the corners and edges)
    :header-rows: 1
 
@@ -225,51 +226,56 @@ your setup checks.
      - Flat ps
      - Worst difference ps
    * - setup ``lane0_data[0]`` to lane_clk0
-     - 15.9
-     - 17.3
-     - -1.3 (SS)
+     - 12.6
+     - 12.6
+     - 0.0
    * - hold ``lane0_data[0]`` to lane_clk0
-     - 7.2
-     - 6.7
-     - +0.4 (SS)
+     - 10.7
+     - 10.7
+     - 0.0
    * - setup ``lane3_valid`` to lane_clk3
-     - 1.3
-     - 0.1
-     - +2.0 (TT, fall)
+     - 1.6
+     - 1.6
+     - 0.0
    * - setup ``s_axi_wdata[0]`` to axi_clk
-     - -150.6
-     - -150.6
+     - -179.9
+     - -179.9
      - 0.0
    * - hold ``s_axi_wdata[0]`` to axi_clk
-     - 185.4
-     - 185.4
+     - 216.4
+     - 216.4
      - 0.0
    * - core_clk to ``out0_data[0]``
-     - 543.0
-     - 544.2
-     - -1.2 (SS)
+     - 569.5
+     - 570.8
+     - -1.3 (SS)
    * - axi_clk to ``s_axi_rdata[0]``
-     - 722.6
-     - 724.2
+     - 723.9
+     - 725.5
      - -1.6 (SS)
    * - lane_clk0 to ``scan_out[0]``
-     - 512.6
-     - 519.7
-     - -8.9 (SS, fall: 515.0 against 523.9): FAIL
+     - 420.7
+     - 421.3
+     - -0.7 (SS)
    * - core_clk min / max clock tree path
-     - 366.6 / 456.9
-     - 366.6 / 460.4
-     - -3.6 (SS, max)
+     - 374.7 / 471.3
+     - 374.7 / 471.3
+     - 0.0
    * - lane_clk0 min / max clock tree path
-     - 106.0 / 124.2
-     - 108.4 / 126.8
-     - -2.6 (SS, max)
+     - 112.5 / 125.9
+     - 112.5 / 125.9
+     - 0.0
 
-Run m3-handoff is ``make handoff`` on the build of run m3-signoff. It ends
-in ``HANDOFF CHECK FAIL`` with the one ``scan_out[0]`` miss above; the route
-test passes, and both bad cases fail as they must. An earlier run on the
-milestone 2 build (m3-handoff-dev) found that the partition's views counted
-the 5 fF output load twice; the views are now written without it.
+Run m4-handoff is ``make handoff`` on the build of run m4-signoff. Every
+arc at every corner is within 1.6 ps of flat timing, and the check ends in
+``HANDOFF CHECK PASS``; the route test passes, and both bad cases fail as
+they must. Run m3-handoff, on the build of run m3-signoff, when the
+partitions were read by their views, missed once: ``scan_out[0]`` was 8.9
+ps early at SS, since a view's output arc, taken at a lumped load, does not
+see the long top wire that the partition drives. The models are now
+written from the flat netlists. An earlier run on the milestone 2 build
+(m3-handoff-dev) found that the partition's views counted the 5 fF output
+load twice; the views are now written without it.
 
 The AXI arcs lie in the top alone: model and flat time the same netlist and
 SPEF, so they test how the model is written and read, not the partition's
@@ -283,11 +289,6 @@ passes in ``handoff-check``'s own report.
 Limits and open items
 ---------------------
 
-* ``scan_out[0]`` misses the tolerance by 0.9 ps (run m3-handoff): the
-  model is early. Its path leaves partition ``u_sc0`` through the
-  partition's view, whose scalar boundary meets a long top wire to the
-  port; the flat run times the partition's real output stage into that
-  wire. The miss stands; no tolerance was widened.
 * The check compares nine arcs of 1,071 pins; the others are written by the
   same tool from the same session.
 * The models are of mode func only.

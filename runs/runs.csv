@@ -25,3 +25,7 @@ m3-handoff,2026-12-23,7d72c1d,cpr_top,make handoff on the m3-signoff build,hand-
 m3-release,2026-12-23,332e73b (flow inputs as 7d72c1d),cpr_top+cpr_subc,make release on the m3-signoff build,release sign-off,83.1 subc / 13.7 top (SS),0,6.6 subc / 8.9 top (FF),0,0,,SIGNOFF PASS at the release bars at both levels (cpr_subc 27 checks and cpr_top 29 checks passed with the record compared)
 m4-gatesim-dev,2026-12-23,06f2718,cpr_top+cpr_subc,make -C flow gatesim-deskew gatesim-deskew-bad on the milestone 2 build,gate-level simulation,,,,,,,26 of 26 pass (13 cases at SS and FF delays); bad case bad_minus4 fails as it must; 62 min at 4 simulations at once
 m4-gatesim,2026-12-23,06f2718,cpr_top+cpr_subc,make -C flow gatesim-deskew on the m3-signoff build,gate-level simulation,,,,,,,GATESIM FAIL: 25 of 26 pass; ends_sweep misses at SS (lanes 1 and 3 follow 15 and 13 words behind the master at cycle 166; expected 9); passes at FF; runs/m4/gatesim_m4-gatesim.txt
+m4-gatesim-probe,2026-12-23,06f2718,cpr_top+cpr_subc,probe of ends_sweep at SS beside the gate-level bench (runs/m4/ends_sweep_probe.sv),gate-level simulation,,,,,,,lane 2's elastic buffer held in PRIME to cycle 151: the synchronized write count stepped 1 to 3; priming rule changed at 985111a
+m4-try1,2026-12-23,985111a; ECO stage ce8d63a to 8809f66,cpr_top+cpr_subc,make signoff (empty build),top ECO (stopped),104.0 subc (SS); top -23.5 before ECO (SS),,7.5 subc (FF); top 7.3 before ECO (FF),0,21 markers,,ECO detailed_route stopped on DRT-1231 at bci_freq[48]_reg/SE; with its wires gone 21 markers on M3 at the west edge (scan_in[20] rerouted round a hold buffer); new guides did not clear them
+m4-try2,2026-12-23,7fe7a71,cpr_top+cpr_subc,make signoff (empty build),top ECO (stopped),-9.2 top before ECO (SS),,,0,,,port nets held as routed; ECO detailed_route stopped on DRT-1231 at bci_freq[48]_reg/SE then out2_data[103]_reg/SI; 252 violations after the first iteration of the third pass; stopped; top routed differently from m4-try1 from global route on (not repeatable)
+m4-try3,2026-12-23,ad96820; ECO stage and later at 1972efd,cpr_top+cpr_subc,make signoff (stages up to 8.2 at ad96820; resumed),full sign-off,104.0 subc / 15.4 top (SS),0,7.5 subc / 9.9 top (FF); flat 7.7,0,0,,MAKE SIGNOFF PASS; ECO routes every net afresh: 1 round (12 cells resized 2 hold buffers) 0 markers in 35 min; not a clean checkout
