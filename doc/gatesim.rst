@@ -197,55 +197,15 @@ apart.
 Results
 -------
 
-Run m4-gatesim is ``make -C flow gatesim-deskew`` on the netlists, SPEF and
-SRAM Liberty of run m3-signoff (``runs/m4/gatesim_m4-gatesim.txt``). It
-ends in ``GATESIM FAIL``: 25 of 26 runs pass, and ``ends_sweep`` with the SS
-delays misses. At cycle 166, before the first symbols are checked, lanes 1
-and 3 follow words 15 and 13 behind the master, where D1 - D0 = 9 is
-expected, and lane 0's decisions then differ from the model's.
+Run m4-gatesim2 is ``make -C flow gatesim-deskew`` and ``make -C flow
+gatesim-deskew-bad`` on the netlists, SPEF and SRAM Liberty of run
+m4-signoff (``runs/m4/gatesim_m4-gatesim2.txt``). Every good case passes
+with both delay sets (26 runs, ``GATESIM PASS``), and the bad case fails as
+it must. Symbols are those checked on the four lanes together; time is each
+simulation's wall time, six at once on a shared machine; the 26 runs took
+62 minutes.
 
-The cause is in the elastic buffer. A probe beside the bench
-(``runs/m4/ends_sweep_probe.sv``, run m4-gatesim-probe,
-``runs/m4/ends_sweep_probe.txt``) shows lanes 0, 1 and 3 in RUN from cycle
-23 and lane 2 in PRIME until cycle 151. Its buffer left PRIME only at a
-synchronized fill of exactly 2, and at SS, with lane 2's clock 200 ps after
-the core edge, the synchronized count stepped from 1 to 3 in every pass: the
-write pointer's bits reach the synchronizer at different times, so one
-sample misses a change that the next one takes together with the following
-change. The first two marker rounds therefore had no lane 2 marker and
-ended in DSK_ERR, and the third, once the sweep had moved lane 2's clock at
-cycle 151, delayed the lanes in the middle of the checked words. The model
-and the RTL simulation step the count by one at equal clock rates, so only
-the routed delays showed it. The buffer now leaves PRIME at the priming
-value or the next (Greenfinch-CPR specification, section Elastic buffer),
-and the priming bench ``tb/eb/cpr_eb_prime_tb.sv`` (``make test-eb``)
-skews the pointer's bits over a phase sweep and fails the buffer that
-takes the single value.
-
-.. list-table:: Run m4-gatesim (m3-signoff build)
-   :header-rows: 1
-
-   * - Cases
-     - SS
-     - FF
-   * - ``lane<k>_minus3``, ``lane<k>_plus3`` (8)
-     - pass
-     - pass
-   * - ``ends_sweep``
-     - FAIL
-     - pass
-   * - ``phase0`` to ``phase3``
-     - pass
-     - pass
-
-Run m4-gatesim-dev on the milestone 2 routed build: ``make -C flow
-gatesim-deskew`` and ``make -C flow gatesim-deskew-bad`` with the netlists,
-SPEF and SRAM Liberty of that build. Every good case passes with both delay
-sets (26 runs), and the bad case fails as it must. Symbols are those checked
-on the four lanes together; time is each simulation's wall time, four at
-once on a shared machine; the 26 runs took 62 minutes.
-
-.. list-table::
+.. list-table:: Run m4-gatesim2 (m4-signoff build)
    :header-rows: 1
 
    * - Case
@@ -256,68 +216,87 @@ once on a shared machine; the 26 runs took 62 minutes.
    * - ``lane0_minus3``
      - 3,0,1,0 both (3,0,0,0)
      - 8752 / 8752
-     - 597 / 495
+     - 806 / 633
      - PASS / PASS
    * - ``lane0_plus3``
      - 0,3,4,3 both (0,3,3,3)
      - 8944 / 8944
-     - 631 / 530
+     - 833 / 632
      - PASS / PASS
    * - ``lane1_minus3``
      - 0,3,1,0 both (0,3,0,0)
      - 8752 / 8752
-     - 539 / 479
+     - 780 / 610
      - PASS / PASS
    * - ``lane1_plus3``
      - 3,0,4,3 both (3,0,3,3)
      - 8944 / 8944
-     - 623 / 533
+     - 835 / 647
      - PASS / PASS
    * - ``lane2_minus3``
      - 0,0,4,0 both (0,0,3,0)
      - 8752 / 8752
-     - 472 / 449
+     - 720 / 556
      - PASS / PASS
    * - ``lane2_plus3``
      - 2,2,0,2 both (3,3,0,3)
      - 8880 / 8880
-     - 606 / 536
+     - 849 / 649
      - PASS / PASS
    * - ``lane3_minus3``
      - 0,0,1,3 both (0,0,0,3)
      - 8752 / 8752
-     - 494 / 407
+     - 701 / 547
      - PASS / PASS
    * - ``lane3_plus3``
      - 3,3,4,0 both (3,3,3,0)
      - 8944 / 8944
-     - 575 / 494
+     - 802 / 598
      - PASS / PASS
    * - ``ends_sweep``
      - 6,0,4,2 / 6,0,3,2 (6,0,3,2)
      - 8944 / 8944
-     - 531 / 445
+     - 706 / 557
      - PASS / PASS
    * - ``phase0``
      - 6,0,6,0 both (6,0,6,0)
      - 8880 / 8880
-     - 595 / 515
+     - 793 / 628
      - PASS / PASS
    * - ``phase1``
      - 0,6,0,6 both (0,6,0,6)
      - 8944 / 8944
-     - 647 / 557
+     - 798 / 664
      - PASS / PASS
    * - ``phase2``
      - 6,0,6,0 both (6,0,6,0)
      - 8944 / 8944
-     - 558 / 465
+     - 745 / 562
      - PASS / PASS
    * - ``phase3``
      - 0,6,0,6 both (0,6,0,6)
      - 8944 / 8880
-     - 548 / 463
+     - 642 / 584
      - PASS / PASS
+
+The first run on signed-off netlists, m4-gatesim on the build of run
+m3-signoff, missed ``ends_sweep`` at SS: at cycle 166 lanes 1 and 3 followed
+15 and 13 words behind the master, where D1 - D0 = 9 is expected. The cause
+was in the elastic buffer. A probe beside the bench
+(``runs/m4/ends_sweep_probe.sv``, run m4-gatesim-probe,
+``runs/m4/ends_sweep_probe.txt``) showed lane 2 in PRIME until cycle 151.
+Its buffer left PRIME only at a synchronized fill of exactly 2, and at SS,
+with lane 2's clock 200 ps after the core edge, the synchronized count
+stepped from 1 to 3 in every pass: the write pointer's bits reach the
+synchronizer at different times, so one sample misses a change that the
+next one takes together with the following change. The first two marker
+rounds therefore had no lane 2 marker and ended in DSK_ERR. The model and
+the RTL simulation step the count by one at equal clock rates, so only the
+routed delays showed it. The buffer now leaves PRIME at the priming value or
+the next (Greenfinch-CPR specification, section Elastic buffer), and the
+priming bench ``tb/eb/cpr_eb_prime_tb.sv`` (``make test-eb``) skews the
+pointer's bits over a phase sweep and fails the buffer that takes the single
+value.
 
 DSK_DELAY is the model's in every lane of the ``phase`` cases, where all
 lane clocks share one phase. In the single-lane cases lane 2, whose clock
@@ -325,38 +304,38 @@ rises 100 ps after the core edge at the pins, takes one more delay than the
 model gives it (the others one less where lane 2 is the latest), and so
 does it in ``ends_sweep`` at SS, where it starts at 200 ps. The model's
 clocks are ideal; in the routed netlist the lane clocks reach their
-registers 108 ps to 133 ps after their pins and ``core_clk`` 380 ps to 469
-ps after its pin (sta at SS), so the likely reason is that lane 2's words
+registers 113 ps to 133 ps after their pins and ``core_clk`` 375 ps to 471
+ps after its pin (rising edge, sta at SS, run m4-handoff), so the likely reason is that lane 2's words
 cross one core cycle earlier than the model's do. The output alignment is
 exact in every run.
 
-.. list-table:: Figures of the two delay sets
+.. list-table:: Figures of the two delay sets (run m4-gatesim2)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - cells with delays from the SDF (the rest are ties)
-     - 147,601
-     - 147,601
+     - 150,001
+     - 150,001
    * - wires: as delay elements / in cell paths / to output ports, left out
-     - 67,432 / 303,308 / 516
-     - 67,432 / 303,308 / 516
+     - 67,432 / 305,964 / 516
+     - 67,432 / 305,964 / 516
    * - mean arrival of ``core_clk`` / ``axi_clk`` at their registers
-     - 424.8 ps / 421.7 ps
-     - 273.2 ps / 251.2 ps
+     - 423.0 ps / 452.4 ps
+     - 269.9 ps / 270.9 ps
    * - SRAM clock-to-output delay
      - 218 ps
      - 218 ps
    * - latest symbol output change after the arrival of ``core_clk``
-       (sampled at 800 ps)
-     - 514 ps
-     - 311 ps
+       in ``ends_sweep`` (sampled at 800 ps)
+     - 533 ps
+     - 334 ps
    * - build: SDF, netlists and compile
-     - 85 s
-     - 83 s
+     - 213 s
+     - 203 s
 
-The bad case ``bad_minus4`` (SS, 503 s) fails first on the alignment (lane 1
+The bad case ``bad_minus4`` (SS, 617 s) fails first on the alignment (lane 1
 is 16 words behind the master, 9 expected); every marker round times out:
 STATUS has no DSK_DONE, ERROR reads 00000010 (DSK_ERR) and DSK_DELAY stays 0,
 as the model gives.
