@@ -1366,27 +1366,35 @@ rounds of repair, then a last session that only measures. A round:
    FF under ``TOP_ECO_HOLD_MARGIN``, and pins over their slew or
    capacitance limit at either corner; when nothing fails, it writes
    ``8_3_eco.clean`` and make stops there;
-#. removes the fill and, inside an incremental global route, runs
-   ``repair_design``, setup repair and hold repair;
+#. marks the port nets do-not-touch, removes the fill and, inside an
+   incremental global route, runs ``repair_design``, setup repair and hold
+   repair;
 #. locks every cell that was placed before, moves the new and resized
    cells off the macros and legalizes them alone;
-#. destroys the wires of every net whose pins changed or moved, ends the
-   incremental global route, routes in detail (at most 64 iterations) and
-   fills again; markers left stop the stage, with the database kept as
-   ``8_3_eco_markers.odb``.
+#. ends the incremental global route, fills again, destroys the wires of
+   every signal net and routes them all in detail in their guides (at most
+   64 iterations), as stage 8.2 does; markers left stop the stage, with the
+   database kept as ``8_3_eco_markers.odb``.
 
 The last round's database becomes ``8_3_eco.odb``. When the measuring
 session still finds a failure, its report says so and the stage ends
 without error: sign-off judges what is left.
 
-A round's buffers and reroutes change what the next extraction reads: in
-run m3-eco a slew repair cost a ``core_clk`` path setup that only the next
+A round's buffers and reroutes change what the next extraction reads: in run
+m3-eco a slew repair cost a ``core_clk`` path setup that only the next
 extraction showed, hence rounds while anything fails. A second incremental
 global route in one session stopped with RSZ-0074 in the same run, hence a
 session a round. Only the new and resized cells move, so that the rest of
-the layout keeps its wires and only the changed nets are routed again.
-Routed wires can take a net over its slew limit at FF, where the Liberty
-limit is tightest, which is why each round runs ``repair_design`` first.
+the placement and its global routes stay. In the first tries of run
+m4-signoff (runs m4-try1 and m4-try2) an incremental detailed route, which
+keeps the unchanged nets' wires, stopped on DRT-1231 (a pin without an
+access point) at an untouched flop, and with that flop's wires gone, at
+another one in the next pass; a hold buffer on ``scan_in[20]`` had also
+rerouted that port net along the crowded west edge into 21 markers that no
+pass cleared. Hence the port nets stay as they are, and every net is routed
+afresh, which stage 8.2 does without either fault. Routed wires can take a
+net over its slew limit at FF, where the Liberty limit is tightest, which is
+why each round runs ``repair_design`` first.
 
 Settings
 ^^^^^^^^

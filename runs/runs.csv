@@ -29,3 +29,6 @@ m4-gatesim-probe,2026-12-23,06f2718,cpr_top+cpr_subc,probe of ends_sweep at SS b
 m4-try1,2026-12-23,985111a; ECO stage ce8d63a to 8809f66,cpr_top+cpr_subc,make signoff (empty build),top ECO (stopped),104.0 subc (SS); top -23.5 before ECO (SS),,7.5 subc (FF); top 7.3 before ECO (FF),0,21 markers,,ECO detailed_route stopped on DRT-1231 at bci_freq[48]_reg/SE; with its wires gone 21 markers on M3 at the west edge (scan_in[20] rerouted round a hold buffer); new guides did not clear them
 m4-try2,2026-12-23,7fe7a71,cpr_top+cpr_subc,make signoff (empty build),top ECO (stopped),-9.2 top before ECO (SS),,,0,,,port nets held as routed; ECO detailed_route stopped on DRT-1231 at bci_freq[48]_reg/SE then out2_data[103]_reg/SI; 252 violations after the first iteration of the third pass; stopped; top routed differently from m4-try1 from global route on (not repeatable)
 m4-try3,2026-12-23,ad96820; ECO stage and later at 1972efd,cpr_top+cpr_subc,make signoff (stages up to 8.2 at ad96820; resumed),full sign-off,104.0 subc / 15.4 top (SS),0,7.5 subc / 9.9 top (FF); flat 7.7,0,0,,MAKE SIGNOFF PASS; ECO routes every net afresh: 1 round (12 cells resized 2 hold buffers) 0 markers in 35 min; not a clean checkout
+m4-signoff,2026-12-23,1972efd,cpr_top+cpr_subc,make signoff (clean clone; empty build),full sign-off,104.0 subc / 13.7 top (SS),0,7.5 subc / 10.3 top (FF); flat 7.7,0,0,4410.1 subc / 2488.9 top cells um2,MAKE SIGNOFF PASS; SIGNOFF PASS at both levels (34 checks each); flat insertion 525.0 ps (axi_clk) skew 59.2 ps; every own check passes; ECO 1 round (9 cells resized 1 hold buffer; every net routed again; 0 markers); 0 STA-1652; runs/m4
+m4-gatesim2,2026-12-23,1972efd,cpr_top+cpr_subc,make -C flow gatesim-deskew gatesim-deskew-bad GATESIM_JOBS=6 on the m4-signoff build,gate-level simulation,,,,,,,GATESIM PASS 26 of 26 (13 cases at SS and FF delays; ends_sweep passes); bad_minus4 fails as it must; 62 min at 6 simulations at once; runs/m4/gatesim_m4-gatesim2.txt
+m4-handoff,2026-12-23,1972efd,cpr_top,make handoff on the m4-signoff build,hand-off views,,,,,,,HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.6 ps of flat timing; bad case fails; route test of the abstract passes and its bad case fails

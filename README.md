@@ -7,46 +7,48 @@ four symbols per subcarrier per 1.0 GHz core cycle), in ASAP7. The top
 delay lines of two `fakeregfile_64x64` SRAMs each, the master phase broadcast,
 the deskew coordinator and an AXI4-Lite register file, in an L-shaped outline.
 
-![cpr_top routed, run m3-signoff](runs/m3/cpr_top_routing.png)
+![cpr_top routed, run m4-signoff](runs/m4/cpr_top_routing.png)
 
-One `make signoff` from an empty build at commit 7d72c1d (run m3-signoff)
-gives SIGNOFF PASS for the partition `cpr_subc` and for the top `cpr_top`
-(34 checks each, under the locked limits with the IR shares and die area
-goals), and flat timing and every own measurement script pass: the summary
-ends MAKE SIGNOFF PASS (`runs/m3/summary.txt`). `make release` on the same
-build, with its figures committed, passes both levels at the release bars
-(run m3-release). The commits after 7d72c1d change
-records, documents and scripts that no flow stage reads. RTL is frozen at tag
-`rtl-freeze` (see RTL freeze below). The record of the milestone is
-`runs/m3_closure.rst`.
+Release 1.0 (tag `v1.0`). One `make signoff` from a clean checkout of commit
+1972efd (run m4-signoff) gives SIGNOFF PASS for the partition `cpr_subc` and
+for the top `cpr_top` (34 checks each), and flat timing and every own
+measurement script pass: the summary ends MAKE SIGNOFF PASS
+(`runs/m4/summary.txt`). On that build, `make release` passes both levels at
+the release bars under the locked limits (run m4-release), `make handoff`
+builds the hand-off views and their checks pass (run m4-handoff), and the
+gate-level deskew simulation of the routed netlists passes every case and
+fails its bad case (run m4-gatesim2). The commits after 1972efd change
+records and documents only. The record of the milestone is
+`runs/m4_release.rst`.
 
 ## Targets and measured results
 
-Every figure is from run m3-signoff unless another run is named (`runs/runs.csv`;
+Every figure is from run m4-signoff unless another run is named (`runs/runs.csv`;
 the sign-off figures also stand in `runs/signoff.csv`). The SRAM has a
 typical-only timing view, so every top figure that crosses it is an estimate
 at SS and FF.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, every clock and mode, 5% OCV (10% SRAM), locked uncertainty | slack >= 0 (aim +10 ps) | partition +83.1 ps; top +13.7 ps; flat +13.7 ps (`u_bc.s2_step_q[16]`) |
-| Hold at FF, every clock and mode | slack >= 0 (aim +5 ps) | partition +6.6 ps; top +8.9 ps; flat +7.9 ps (`u_sc0` deskew scan input) |
-| core_clk flat insertion / skew | 595 ps / 100 ps | 495.1 ps / 48.7 ps at SS |
+| Setup at SS, every clock and mode, 5% OCV (10% SRAM), locked uncertainty | slack >= 0 (aim +10 ps) | partition +104.0 ps; top +13.7 ps; flat +13.7 ps (`s_axi_rdata[2]_reg`, axi_clk) |
+| Hold at FF, every clock and mode | slack >= 0 (aim +5 ps) | partition +7.5 ps; top +10.3 ps; flat +7.7 ps (`u_sc0` rotator scan input) |
+| Flat insertion / skew, every clock | 595 ps / 100 ps | 525.0 ps (axi_clk) / 59.2 ps (core_clk) at SS; core_clk insertion 506.5 ps |
 | Master loop latency | at most 10 cycles | 9 (partition bench `phase_step`) |
 | Throughput | 4 symbols a cycle per partition, 16 for the block | 4 and 16 (benches `workload`) |
-| Deskew range | +/-(EB_DEPTH/2 - 1) = +/-3 cycles | passes at -3 and +3 (top bench `skew_ends`); gate level on the signed-off netlists: 25 of 26 runs pass, `ends_sweep` misses at SS (run m4-gatesim) |
-| Partition cells (estimate) | about 24,000 | 28,066 logic and 33,305 all cells at synthesis (EB_DEPTH 8); 33,044 placed |
-| Top cells (estimate) | about 14,000 | 9,841 logic, 17,963 all cells routed |
-| SLVT share | at most 28% | partition 18.2%, top 15.4% |
-| Partition utilization | 58% within 3 points | 58.2% |
+| Deskew range | +/-(EB_DEPTH/2 - 1) = +/-3 cycles | passes at -3 and +3 (top bench `skew_ends`); gate level on the routed netlists at SS and FF delays: 26 of 26 runs pass, a lane at -4 fails (run m4-gatesim2) |
+| Partition cells (estimate) | about 24,000 | 28,168 logic and 33,536 all cells at synthesis (EB_DEPTH 8); 33,135 placed |
+| Top cells (estimate) | about 14,000 | 9,841 logic and 13,133 all cells at synthesis; 18,046 routed |
+| SLVT share | at most 28% | partition 18.6%, top 15.4% |
+| Partition utilization | 58% within 3 points | 58.1% |
 | Die area | partition 8,033 um2, top 64,964 um2 (bounding box of the L) | 8,033.0 and 64,963.8 um2 |
 | Plain top channels | at most 12 um | widest 10.032 um (c1) |
-| Gray pointer path / spread | 800 ps / 250 ps | 122.0 ps / 30.7 ps |
-| Static IR drop | partition 1.0%, top 2.0%, flat sum 3% a rail | partition 0.52%, top 1.65%, flat 2.17% (VDD at `u_sc2`) |
-| Power (workload, TT) | none | partition 17.18 mW; block 91.9 mW |
+| Gray pointer path / spread | 800 ps / 250 ps | 127.1 ps / 33.3 ps |
+| Static IR drop | partition 1.0%, top 2.0%, flat sum 3% a rail | partition 0.56%, top 1.65%, flat 2.21% (VDD at `u_sc2`) |
+| Power (workload, TT) | none | partition 17.16 mW; block 92.0 mW |
 | Coverage (lines / branches) | 90% / 90% | partition 100% / 97.2%; top 99.4% / 96.2% |
 | Mutants (all / control) | 85% / 70% | partition 100% / 100%; top 96.7% / 95% |
 | DRC / router markers | 0 | 0 / 0 at both levels |
+| Hand-off arcs, model against flat | within 8 ps | within 1.6 ps, 72 arcs at SS, TT and FF (run m4-handoff) |
 
 ## Using it
 
@@ -93,15 +95,19 @@ used in place. `.ci/run` installs `xvfb` for the layout pictures.
 - `doc/integration.rst`: handing `cpr_top` over to chip integration.
 - `doc/handoff.rst`: the hand-off views that `make handoff` writes.
 - `doc/gatesim.rst`: the gate-level deskew simulation.
-- `runs/m1_placement.rst`, `runs/m2_first_pass.rst`, `runs/m3_closure.rst`:
-  run records with pictures and report excerpts under `runs/m1`, `runs/m2`
-  and `runs/m3`.
+- `runs/m1_placement.rst`, `runs/m2_first_pass.rst`, `runs/m3_closure.rst`,
+  `runs/m4_release.rst`: run records with pictures and report excerpts under
+  `runs/m1` to `runs/m4`.
 
 ## RTL freeze
 
-RTL is frozen at the commit tagged `rtl-freeze`. Later changes to `rtl/` go
-through the ECO rules of the requirements (a patch in `eco/` applied to a
-copy). The outline that 58% partition utilization gives (Greenfinch-CPR top
+RTL was frozen at the end of Milestone 2 (commit 240d9da; no tag marks it).
+It has changed once since: commit 985111a makes the elastic buffer leave
+PRIME at the priming fill or the next, a fault that the gate-level deskew
+simulation found on the signed-off netlists (Greenfinch-CPR gate-level
+deskew simulation, Results). The fix went into `rtl/` with a full rebuild
+from an empty build, not as an ECO patch on a frozen database; the ports
+and the outline are unchanged. The outline that 58% partition utilization gives (Greenfinch-CPR top
 floorplan, Arithmetic):
 
 | Item | Value |
@@ -127,40 +133,37 @@ Closed:
   partition's layout; scan flush of every chain and four-state reset
   simulation at both levels.
 - Milestone 3: `make signoff` from an empty build, with no make variable to
-  give, gives SIGNOFF PASS at both levels under the renewed locked limits,
-  and flat timing and every own script pass (run m3-signoff). Stage stamps
-  follow content and make variables (run m3-stamps). The top's clock nets
-  keep their parasitics (no STA-1652), and the ECO stage's final slack
-  equals sign-off's. Hold is fixed at its cause (the partition's input
-  minimum), every margin aim is met, and the top's new scenarios kill three
-  of the five surviving mutants.
-
-- Milestone 4, in part: hand-off views (`make handoff`, run m3-handoff),
-  the integration guide, the outcomes of colliding requests in the
-  interface, the specification's floorplan and clocking figures from run
-  m3-signoff, and the gate-level deskew simulation with its bad case.
+  give, gives SIGNOFF PASS at both levels under the locked limits, with
+  flat timing and every own script passing (first in run m3-signoff).
+- Milestone 4: the gate-level deskew simulation of the routed netlists
+  passes every case at SS and FF delays and fails its bad case (run
+  m4-gatesim2), after the buffer priming fix; the hand-off views and their
+  checks pass (run m4-handoff); the integration guide, the outcomes of
+  colliding requests in the interface, and the specification's floorplan
+  and clocking figures from run m4-signoff; release 1.0, tag `v1.0`.
 
 Open:
 
 - No sign-off item is pending, so there is no `signoff/pending` or
   `tb/pending` file.
-- `EB_DEPTH` is 8, the smallest allowed, and the partition is 4,066 logic
+- `EB_DEPTH` is 8, the smallest allowed, and the partition is 4,168 logic
   cells (17%) over its 24,000-cell estimate: the eight rotators' 32
   multipliers are about half of it. Function is kept as specified.
 - Two top mutants survive (22 and 97), each listed with its reason in the
   test plan.
-- The hand-off arc check misses once: `scan_out[0]` clock-to-output at SS,
-  falling, is 515.0 ps in the Liberty model against 523.9 ps flat, 8.9 ps
-  apart against its 8 ps tolerance (run m3-handoff).
-- The gate-level deskew simulation on the signed-off netlists misses once
-  (run m4-gatesim): in `ends_sweep` (lanes at -3 and +3, lane clocks swept
-  over a cycle) with the SS delays, lanes 1 and 3 align 15 and 13 words
-  behind the master where 9 is expected. The other 25 runs pass, and the
-  same case passes at FF and on the milestone 2 netlists. The cause is not
-  found yet (Greenfinch-CPR gate-level deskew simulation, Results).
-- Release 1.0 is not tagged: its conditions (every own script and the
-  gate-level deskew simulation passing) are not met while the two misses
-  above stand. The sign-off runs of the release bars pass (run m3-release).
+- The top does not repeat exactly from one run to the next: with the same
+  placed and clock-tree database, the first global route of stage 8.1 gave
+  different via counts in two runs at 8 threads (runs m4-try2 and m4-try3),
+  and the routed tops then differ (top setup +13.7 ps in m4-signoff, +15.4
+  ps in m4-try3). The partition repeats byte for byte. The cause is not
+  found.
+- The ECO stage now routes every net of the top again (35 minutes a round),
+  since an incremental detailed route stopped on DRT-1231 (runs m4-try1 and
+  m4-try2).
+- The sign-off runs of record ran in a clean clone outside the project
+  tree, where `signoff` finds no locked limits to compare (lock: not
+  applicable); `make release` (run m4-release) ran in the project tree,
+  where it compares them.
 - Known function limits: pull-in only +/-2 MHz with shift gains; false lock
   near 28 deg with hard decisions; buffer RUN margin one lane cycle at depth
-  8. Weaknesses that the new top scenarios found are listed in the test plan.
+  8. Weaknesses that the top scenarios found are listed in the test plan.
