@@ -52,7 +52,7 @@ Plan review, first round
        reset; continuity load on a master change.
      - gate-level simulation; partition ``master_load``; top
        ``master_change``
-     - closed: ``master_load``, ``master_change`` pass at eba0a9c; gate-level simulation passes at both levels, synthesized and placed netlists, random and all-ones initial states (``signoff run --only gatesim``: partition 18 of 18 on m1-subc-place, top 16 of 16 on m2-top-place); on the routed netlists in run m3-signoff, partition 20 of 20 and top 22 of 22
+     - closed: ``master_load``, ``master_change`` pass at eba0a9c; gate-level simulation passes at both levels, synthesized and placed netlists, random and all-ones initial states (``signoff run --only gatesim``: partition 18 of 18 on m1-subc-place, top 16 of 16 on m2-top-place); on the routed netlists in run m4-signoff, partition 20 of 20 and top 22 of 22
    * - R5
      - After reset, enable or a D_k increase the line reads unwritten words.
      - high
@@ -76,8 +76,8 @@ Plan review, first round
        each line's gate.
      - own flat timing script on both levels' routed netlists and
        parasitics (``make -C flow flat-timing``)
-     - closed: run m2-flat; renewed by run m3-signoff, core_clk flat
-       insertion 495.1 ps and skew 48.7 ps at SS (limits 595 and 100)
+     - closed: run m2-flat; renewed by run m4-signoff, core_clk flat
+       insertion 506.5 ps and skew 59.2 ps at SS (limits 595 and 100)
    * - R8
      - The west arm was wider than S/2; P0's SRAMs had no site.
      - medium
@@ -86,7 +86,7 @@ Plan review, first round
      - floorplan report script; top global route
      - closed: floorplan check clean in m1-top-place and on the routed top;
        top global route with no overflow on any layer in m2-top-route and
-       again in m3-signoff
+       again in m4-signoff
    * - R9
      - A 3% drop at each level adds up; the SRAM Liberty counts 5.4 mW where
        1.5 mW is specified.
@@ -95,8 +95,8 @@ Plan review, first round
        Liberty at run time.
      - ``signoff run`` ir at both levels against the locked shares; own
        flat sum (``make -C flow checks-ir``)
-     - closed: run m3-signoff, partition 0.52% (bar 1.0%), top 1.65% (bar
-       2.0%), flat 2.17% on VDD at u_sc2 (bar 3%)
+     - closed: run m3-signoff; renewed by run m4-signoff, partition 0.56%
+       (bar 1.0%), top 1.65% (bar 2.0%), flat 2.21% on VDD at u_sc2 (bar 3%)
    * - R10
      - The size ceilings looked larger than sign-off allows.
      - none
@@ -161,9 +161,9 @@ Plan review, second round
        drawn at its M6 supply pins, and its total is checked against the
        flat total.
      - top IR run
-     - closed: run m2-top-signoff; renewed by run m3-signoff, which counts
-       each partition's workload power (17.18 mW) and each SRAM's 1.5 mW as
-       macro power, 80.9 of the run's 91.9 mW; its worst drop lies at
+     - closed: run m2-top-signoff; renewed by run m4-signoff, which counts
+       each partition's workload power (17.16 mW) and each SRAM's 1.5 mW as
+       macro power, 80.8 of the run's 92.0 mW; its worst drop lies at
        u_sc2's pins
 
 Findings during design

@@ -9,7 +9,7 @@ function is in the Greenfinch-CPR specification.
 
 Every figure that a run measured stands in a table with the run's name (the
 project's run table gives each run's command and commit). The figures here
-are those of run m3-signoff, ``make signoff`` from an empty build: its steps
+are those of run m4-signoff, ``make signoff`` from an empty build: its steps
 route both levels, run ``signoff run`` on each, time both levels flat and run
 the own measurement scripts, all on the same layout. Coordinates are in um
 from the die's southwest corner.
@@ -25,7 +25,7 @@ The four partitions ``u_sc0`` to ``u_sc3`` are hard macros, two up the west
 arm and two along the south arm, each with its pair of delay-line SRAMs
 beside its delay-line pins (Greenfinch-CPR top floorplan, section Macros).
 
-.. table:: Outline (run m3-signoff, ``9_final.def``)
+.. table:: Outline (run m4-signoff, ``9_final.def``)
 
    ===============================  =================================================================================
    Item                             Value
@@ -43,7 +43,7 @@ beside its delay-line pins (Greenfinch-CPR top floorplan, section Macros).
 Inputs, the AXI port and the test pins enter on the west and south edges;
 the corrected symbols leave on the notch's two faces, next to the decoder.
 
-.. table:: Pins by edge (run m3-signoff, ``9_final.def``; span of the pin centres)
+.. table:: Pins by edge (run m4-signoff, ``9_final.def``; span of the pin centres)
 
    ================================================================  ========  ============  ======  ======================================
    Ports                                                             Pins      Edge          Layer   Span
@@ -98,17 +98,17 @@ driven by a ``BUFx4_ASAP7_75t_R``, with the 5% derates, over flops and
 latches; the SRAMs' clock pins are left out (Figures on the SRAM's typical
 view).
 
-.. table:: Insertion delay from each clock pin, ps (run m3-signoff, flat timing)
+.. table:: Insertion delay from each clock pin, ps (run m4-signoff, flat timing)
 
    =============  ======  ======  ======  ======  =======  =======
    Clock          SS min  SS max  FF min  FF max  Skew SS  Skew FF
    =============  ======  ======  ======  ======  =======  =======
-   ``core_clk``   385.3   495.1   245.9   316.4   48.7     32.4
-   ``axi_clk``    410.8   493.5   239.6   286.7   23.5     14.3
-   ``lane_clk0``  111.3   144.1   66.0    85.9    12.5     8.9
-   ``lane_clk1``  111.6   144.3   66.1    86.0    12.5     8.9
-   ``lane_clk2``  117.2   150.6   70.0    90.4    12.5     8.9
-   ``lane_clk3``  119.2   152.9   71.9    92.7    12.5     8.9
+   ``core_clk``   385.1   506.5   249.0   326.8   59.2     38.4
+   ``axi_clk``    443.8   525.0   258.2   305.8   18.1     12.3
+   ``lane_clk0``  115.2   143.1   68.1    85.3    7.3      6.1
+   ``lane_clk1``  116.0   144.0   68.5    85.7    7.3      6.1
+   ``lane_clk2``  122.0   150.8   73.6    91.5    7.3      6.1
+   ``lane_clk3``  122.8   151.7   74.1    92.0    7.3      6.1
    =============  ======  ======  ======  ======  =======  =======
 
 
@@ -194,20 +194,20 @@ than that arrival, so your wire and the decoder's own margin carry its hold.
 A heavier load than the budget's slows the ports' last buffers beyond what
 was timed.
 
-.. table:: Clock arrival and port slack (run m3-signoff, ``signoff run`` of the top)
+.. table:: Clock arrival and port slack (run m4-signoff, ``signoff run`` of the top)
 
    ====================================================  ==============================================================
    Figure                                                Value
    ====================================================  ==============================================================
-   mean ``core_clk`` arrival at the top's own registers  431.9, 329.9, 272.0 ps at SS, TT, FF
-   mean ``axi_clk`` arrival at them                      450.3, 331.8, 263.3 ps at SS, TT, FF
-   ``out<k>_*``: setup (SS), hold (FF)                   +44.7 ps (``out2_data[81]``), +40.4 ps (``out3_data[65]``)
-   ``lane<k>_*``: setup (SS), hold (FF)                  +460.8 ps (``lane2_data[104]``), +40.2 ps (``lane3_data[19]``)
-   ``s_axi_*`` inputs: setup (SS), hold (FF)             +49.5 ps (``s_axi_araddr[5]``), +18.7 ps (``s_axi_wdata[6]``)
-   ``s_axi_*`` outputs: setup (SS), hold (FF)            +616.7 ps (``s_axi_rdata[1]``), +42.3 ps (``s_axi_arready``)
-   ``scan_out`` setup (SS), in shift and in function     +5,417.3 ps and +17.3 ps (``scan_out[0]``)
-   ``scan_in`` hold (FF), both modes                     +19.7 ps (``scan_in[20]``)
-   ``rst_n`` to the top's synchronizers, recovery (SS)   +796.5 ps
+   mean ``core_clk`` arrival at the top's own registers  444.0, 339.4, 279.7 ps at SS, TT, FF
+   mean ``axi_clk`` arrival at them                      481.2, 354.8, 281.9 ps at SS, TT, FF
+   ``out<k>_*``: setup (SS), hold (FF)                   +18.1 ps (``out2_data[61]``), +34.9 ps (``out3_data[59]``)
+   ``lane<k>_*``: setup (SS), hold (FF)                  +467.7 ps (``lane3_data[110]``), +39.3 ps (``lane3_data[1]``)
+   ``s_axi_*`` inputs: setup (SS), hold (FF)             +13.7 ps (``s_axi_araddr[5]``), +17.5 ps (``s_axi_awaddr[9]``)
+   ``s_axi_*`` outputs: setup (SS), hold (FF)            +614.5 ps (``s_axi_rdata[7]``), +50.3 ps (``s_axi_rdata[2]``)
+   ``scan_out`` setup (SS), in shift and in function     +5,416.3 ps and +16.3 ps (``scan_out[15]``)
+   ``scan_in`` hold (FF), both modes                     +10.7 ps (``scan_in[20]``)
+   ``rst_n`` to the top's synchronizers, recovery (SS)   +740.4 ps
    ====================================================  ==============================================================
 
 
@@ -220,7 +220,7 @@ M9 strap of both rails, along its length as far as you can: the block's IR
 run held every M9 strap at the ideal supply, so your drop counts up to the
 straps.
 
-.. table:: Top supply layers (run m3-signoff, ``9_final.def``)
+.. table:: Top supply layers (run m4-signoff, ``9_final.def``)
 
    ========  ===================  ===============  ==========================================================
    Layer     Straps               Width, pitch     Where
@@ -247,11 +247,11 @@ supply to the straps.
    =================================================  ================================================================  ===============
    Figure                                             Value                                                             Run
    =================================================  ================================================================  ===============
-   power, workload at TT                              91.9 mW, about 131 mA; of it 80.9 mW in the partitions and        m3-signoff
+   power, workload at TT                              92.0 mW, about 131 mA; of it 80.8 mW in the partitions and        m4-signoff
                                                       SRAMs, each SRAM at the specification's 1.5 mW, not the kit's
-   top's own drop, from the M9 straps                 ``VDD`` 1.649% (11.5 mV), ``VSS`` 1.589% (11.1 mV), at ``u_sc2``  m3-signoff
-   block's drop, top and partition summed flat        ``VDD`` 2.169%, ``VSS`` 2.099%, at ``u_sc2``                      m3-signoff
-   left to the chip: the limit less the block's drop  ``VDD`` 0.831% (5.8 mV), ``VSS`` 0.901% (6.3 mV)                  from m3-signoff
+   top's own drop, from the M9 straps                 ``VDD`` 1.647% (11.5 mV), ``VSS`` 1.586% (11.1 mV), at ``u_sc2``  m4-signoff
+   block's drop, top and partition summed flat        ``VDD`` 2.210%, ``VSS`` 2.119%, at ``u_sc2``                      m4-signoff
+   left to the chip: the limit less the block's drop  ``VDD`` 0.790% (5.5 mV), ``VSS`` 0.881% (6.2 mV)                  from m4-signoff
    =================================================  ================================================================  ===============
 
 
@@ -265,7 +265,7 @@ flops. Only the reset synchronizers' flops, four in the top and four in each
 partition, are outside the chains. The kit's scan flops have an inverted
 output only, so a chain of odd length returns its data inverted.
 
-.. table:: Scan chains (run m3-signoff, scan flush of the routed netlists)
+.. table:: Scan chains (run m4-signoff, scan flush of the routed netlists)
 
    =============================  ==============================  =====  =========
    Chains                         Clock                           Flops  Inverting
@@ -298,9 +298,9 @@ own paths and clock pins do:
    ============================================  ================================================  ==============
    Figure                                        Value                                             Run
    ============================================  ================================================  ==============
-   worst setup of a path to or from an SRAM, SS  +522.5 ps (``u_dl0.ram_lo.sram``, write enable)   m3-signoff
-   worst hold of a path to or from an SRAM, FF   +8.9 ps (``u_dl1.ram_lo.sram``, write data)       m3-signoff
-   SRAM clock pins' arrival from ``core_clk``    357.1 to 450.9 ps at SS, 220.4 to 272.9 ps at FF  m3-signoff
+   worst setup of a path to or from an SRAM, SS  +529.5 ps (``u_dl0.ram_lo.sram``, write enable)   m4-signoff
+   worst hold of a path to or from an SRAM, FF   +10.3 ps (``u_dl1.ram_lo.sram``, write address)   m4-signoff
+   SRAM clock pins' arrival from ``core_clk``    364.8 to 455.1 ps at SS, 226.1 to 276.4 ps at FF  m4-signoff
    ============================================  ================================================  ==============
 
 The hand-off timing models mark each arc whose path crosses an SRAM as an
@@ -357,10 +357,7 @@ made and checked is in the Greenfinch-CPR hand-off views.
                                                  ``cpr_subc_func.sdc`` and ``cpr_subc_shift.sdc`` beside them
    ============================================  =====================================================================
 
-Run m3-handoff wrote these files from the build of run m3-signoff. Its check
-of the timing models against flat timing missed once, and the miss stands:
-the SS model's ``lane_clk0`` to ``scan_out[0]`` clock-to-output arc, falling
-edge, gives 515.0 ps against 523.9 ps in flat timing, 8.9 ps early against a
-tolerance of 8 ps (Greenfinch-CPR hand-off views, section The check of the
-models). The model is optimistic for your setup check on ``scan_out[0]``:
-add the difference, or time that port on the netlists and parasitics.
+Run m4-handoff wrote these files from the build of run m4-signoff. Its
+check of the timing models against flat timing passes: every checked arc,
+at SS, TT and FF, lies within 1.6 ps of flat timing, against a tolerance of
+8 ps (Greenfinch-CPR hand-off views, section The check of the models).

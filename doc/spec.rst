@@ -418,7 +418,7 @@ and the channel widths (section Arithmetic) and lists the regions between
 the macros. Utilization, SLVT share and channel widths are under Physical
 targets.
 
-.. list-table:: Floorplan as built (run m3-signoff; um from the die's southwest corner, macro origins)
+.. list-table:: Floorplan as built (run m4-signoff; um from the die's southwest corner, macro origins)
    :header-rows: 1
 
    * - Item
@@ -480,7 +480,7 @@ least early and the greatest late arrival, skew the spread of the arrivals
 taken midway between early and late. The ``core_clk`` figures stay within the
 limits of Physical targets.
 
-.. list-table:: Flat clock insertion and skew, ps (run m3-signoff)
+.. list-table:: Flat clock insertion and skew, ps (run m4-signoff)
    :header-rows: 1
 
    * - Clock
@@ -491,47 +491,47 @@ limits of Physical targets.
      - FF max
      - FF skew
    * - ``core_clk``
-     - 385.3
-     - 495.1
-     - 48.7
-     - 245.9
-     - 316.4
-     - 32.4
+     - 385.1
+     - 506.5
+     - 59.2
+     - 249.0
+     - 326.8
+     - 38.4
    * - ``axi_clk``
-     - 410.8
-     - 493.5
-     - 23.5
-     - 239.6
-     - 286.7
-     - 14.3
+     - 443.8
+     - 525.0
+     - 18.1
+     - 258.2
+     - 305.8
+     - 12.3
    * - ``lane_clk0``
-     - 111.3
-     - 144.1
-     - 12.5
-     - 66.0
-     - 85.9
-     - 8.9
+     - 115.2
+     - 143.1
+     - 7.3
+     - 68.1
+     - 85.3
+     - 6.1
    * - ``lane_clk1``
-     - 111.6
-     - 144.3
-     - 12.5
-     - 66.1
-     - 86.0
-     - 8.9
+     - 116.0
+     - 144.0
+     - 7.3
+     - 68.5
+     - 85.7
+     - 6.1
    * - ``lane_clk2``
-     - 117.2
-     - 150.6
-     - 12.5
-     - 70.0
-     - 90.4
-     - 8.9
+     - 122.0
+     - 150.8
+     - 7.3
+     - 73.6
+     - 91.5
+     - 6.1
    * - ``lane_clk3``
-     - 119.2
-     - 152.9
-     - 12.5
-     - 71.9
-     - 92.7
-     - 8.9
+     - 122.8
+     - 151.7
+     - 7.3
+     - 74.1
+     - 92.0
+     - 6.1
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer in each domain of each level. Only the synchronizers' flip-flops
@@ -587,15 +587,15 @@ the signed-off layout.
    * - Target
      - Limit
      - Measured on
-     - Measured (run m3-signoff)
+     - Measured (run m4-signoff)
    * - SLVT share of cells
      - at most 28% at each level
      - placed and routed databases of both levels
-     - routed: partition 18.2%, top 15.4%
+     - routed: partition 18.6%, top 15.4%
    * - Partition utilization
      - 58% within 3 points (cell area, taps included, over the core area)
      - the partition's database
-     - 58.2%, routed
+     - 58.1%, routed
    * - Plain top channels
      - at most 12 um wide
      - the top's floorplan
@@ -603,13 +603,13 @@ the signed-off layout.
    * - Gray write pointer at each lane crossing
      - path delay at most 800 ps, bit-to-bit arrival spread at most 250 ps
      - the partition's routed database with its parasitics
-     - 122.0 ps (bit 1) and 30.7 ps, at SS
+     - 127.1 ps (bit 0) and 31.0 ps, at SS
    * - ``core_clk`` flat insertion delay and skew
      - at most 595 ps (trunk 300, partition tree 250, margin 45) and 100 ps
      - flat timing of both levels' routed netlists with their parasitics
-     - 495.1 ps and 48.7 ps, at SS
+     - 506.5 ps and 59.2 ps, at SS
    * - Static IR drop, flat
      - partition 1.0% plus top 2.0%, at most 3% on each rail
      - the sign-off runs of both levels, summed
-     - ``VDD`` 2.169% (partition 0.520%, top 1.649%), ``VSS`` 2.099%
-       (0.510%, 1.589%), at ``u_sc2``
+     - ``VDD`` 2.210% (partition 0.563%, top 1.647%), ``VSS`` 2.119%
+       (0.533%, 1.586%), at ``u_sc2``
