@@ -74,9 +74,11 @@ Runs
        1.6 ps of flat timing, the route test of the abstract passes, and
        both bad cases fail.
    * - m4-release
-     - RELEASE_COMMIT
+     - 1e4c368 (flow inputs as 1972efd)
      - ``make release`` on the m4-signoff build in the project tree, its
-       figures committed: RELEASE_OUTCOME
+       figures committed: SIGNOFF PASS at the release bars at both levels,
+       the locked limits and the record compared (partition 28 checks, top
+       30 checks passed).
 
 ECO routing
 -----------

@@ -32,3 +32,4 @@ m4-try3,2026-12-23,ad96820; ECO stage and later at 1972efd,cpr_top+cpr_subc,make
 m4-signoff,2026-12-23,1972efd,cpr_top+cpr_subc,make signoff (clean clone; empty build),full sign-off,104.0 subc / 13.7 top (SS),0,7.5 subc / 10.3 top (FF); flat 7.7,0,0,4410.1 subc / 2488.9 top cells um2,MAKE SIGNOFF PASS; SIGNOFF PASS at both levels (34 checks each); flat insertion 525.0 ps (axi_clk) skew 59.2 ps; every own check passes; ECO 1 round (9 cells resized 1 hold buffer; every net routed again; 0 markers); 0 STA-1652; runs/m4
 m4-gatesim2,2026-12-23,1972efd,cpr_top+cpr_subc,make -C flow gatesim-deskew gatesim-deskew-bad GATESIM_JOBS=6 on the m4-signoff build,gate-level simulation,,,,,,,GATESIM PASS 26 of 26 (13 cases at SS and FF delays; ends_sweep passes); bad_minus4 fails as it must; 62 min at 6 simulations at once; runs/m4/gatesim_m4-gatesim2.txt
 m4-handoff,2026-12-23,1972efd,cpr_top,make handoff on the m4-signoff build,hand-off views,,,,,,,HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.6 ps of flat timing; bad case fails; route test of the abstract passes and its bad case fails
+m4-release,2026-12-23,1e4c368 (flow inputs as 1972efd),cpr_top+cpr_subc,make release on the m4-signoff build (project tree),release sign-off,104.0 subc / 13.7 top (SS),0,7.5 subc / 10.3 top (FF),0,0,,SIGNOFF PASS at the release bars at both levels with the locked limits and the record compared (cpr_subc 28 checks and cpr_top 30 checks passed)
