@@ -235,7 +235,8 @@ Byte addresses on ``s_axi_*``; every register is 32 bits.
    * - 0x034
      - ERROR
      - RW1C
-     - [3:0] EB_ERR per lane, [4] DSK_ERR (sticky)
+     - [3:0] EB_ERR per lane, [4] DSK_ERR, [11:8] LOCK_LOST per lane (sticky,
+       0); [7:5] reserved, read 0
    * - 0x038
      - DSK_DELAY
      - RO
@@ -259,8 +260,21 @@ Access rules
 * A read and a write to the same register in one cycle: the read returns the
   value from before the write. So does a read accepted one ``axi_clk`` edge
   after the write's address and data; the register changes at that edge.
-* ERROR: a clear of a bit and a new error on it in the same cycle leave the bit
-  set.
+* ERROR: a bit sets at the ``core_clk`` edge that samples its event (a buffer
+  error pulse, a deskew error, or a loss of lock on an enabled lane), and a
+  read accepted at the second ``axi_clk`` edge after that edge, or later,
+  returns it set. A clear that takes effect at ``axi_clk`` edge W acts on the
+  sticky bits at the ``core_clk`` edge that coincides with W+1. A read
+  accepted at W+1 or later returns the bit cleared unless an event sampled at
+  that ``core_clk`` edge or later sets it again, so a clear and a new event in
+  the same cycle leave the bit set. A clear written with byte 0 strobed acts
+  on [4:0], one with byte 1 strobed on [11:8].
+* LOCK_LOST[k] sets when ``sts_lock`` of lane k is sampled low at a
+  ``core_clk`` edge after it was sampled high at the edge before, while bit k
+  of the applied LINE_EN is 1. A lane that is disabled sets nothing. A master
+  change or a REALIGN sets the bit only through a loss of lock that it causes.
+  ``rst_n`` clears every bit and the lock history, so the first loss that
+  counts after a reset follows a lock gained after it.
 * The ready outputs fall at the first ``axi_clk`` edge of a reset and stay low
   while the ``axi_clk`` domain is in reset; a handshake on that first edge is
   lost, with no response. The first cycle after the reset ends accepts a
@@ -319,6 +333,26 @@ this is the outcome.
        address. In scan shift the address registers take scan data, a read
        and a write can meet on one word, and the word read is undefined; no
        output is judged in shift.
+   * - An ERROR clear and a new event on the same bit in one cycle
+     - The bit stays set. The event is in the same cycle when it is sampled
+       at the ``core_clk`` edge at which the clear acts (W+1 for a clear
+       that takes effect at ``axi_clk`` edge W) or later; an event sampled
+       between W and W+1 is cleared.
+   * - An ERROR clear and a read of ERROR accepted one ``axi_clk`` edge later
+     - The read returns the bits cleared (and any bit that an event sampled at
+       W+1 or later sets again, once its own two edges have passed). In release
+       1.0 such a read, or one accepted at W+2, returned the bits from before
+       the clear.
+   * - A loss of lock and a CMD.APPLY that disables the lane in one cycle
+     - The applied LINE_EN of the cycle in which the loss is sampled decides:
+       a loss sampled at the edge at which the APPLY takes effect counts, a
+       later one does not. A LOCK_LOST bit already set stays set.
+   * - A loss of lock and a clear of LOCK_LOST of that lane in one cycle
+     - The bit stays set, as for every ERROR bit.
+   * - ``rst_n`` while LOCK_LOST is set or a lock has just been lost
+     - Every ERROR bit and the lock history clear. A read accepted in the
+       first ``axi_clk`` cycle after the reset returns LOCK_LOST 0, and the
+       bit sets on the first loss of a lock gained after the reset.
    * - A reset of two core edges (``rst_n`` low between a falling and the next
        rising edge) and the buffers' write pointers
      - The pointer synchronizer has no reset, so for its two edges the core
