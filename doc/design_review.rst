@@ -221,3 +221,116 @@ Findings during design
        A deeper buffer raises the partition further above its cell estimate.
      - partition ``lane_phase``; top ``skew_ends``
      - closed: ``lane_phase``, ``skew_ends`` at eba0a9c
+
+Release 1.1 change review
+-------------------------
+
+The change plan of release 1.1 (Greenfinch-CPR release 1.1 change) was
+reviewed before the patch by one reader who had no part in it, who worked
+each timing and collision case through the plan's logic cycle by cycle and
+in a simulation of it. The review found no fault in the logic and gave P1 to
+P6. The E rows are the findings that shaped the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Release 1.0's first ECO tries stopped in an incremental detailed
+       route on DRT-1231 at pins of cells that the ECO had not touched
+       (``bci_freq[48]_reg/SE``, then ``out2_data[103]_reg/SI``).
+     - high
+     - The ECO routes the new and changed nets incrementally, clears the
+       nets of any cell that DRT-1231 names and routes again, five times at
+       most; the full reroute is the written fallback.
+     - the ECO's route report (``E2_route.txt``)
+     - open
+   * - E2
+     - LOCK_LOST at [8:5] would straddle byte 0 and byte 1, so no byte
+       strobe clears it alone, and bits 5 to 7 would add a mux source to the
+       read data bits of least slack (bit 2 at +13.7 ps).
+     - medium
+     - LOCK_LOST at [11:8], all in byte 1, whose read mux bits have 235 ps
+       or more of slack in 1.0.
+     - top bench ``error_strobes``; sign-off of ``cpr_top_eco``
+     - open
+   * - E3
+     - A read of ERROR accepted at W+1 or W+2 after a clear at W returned
+       the bits from before the clear, since the clear acts in ``core_clk``
+       and the port reads an ``axi_clk`` copy.
+     - high
+     - The copy is taken through the mask of the clear that is written or
+       pending.
+     - top bench ``error_clear_read``; fails on the 1.0 RTL
+     - open
+   * - E4
+     - An ECO has value only on the database that was handed over; one made
+       on a rebuilt top that differs from it changes an unknown layout.
+     - high
+     - ``make eco`` rebuilds the 1.0 database and stops when the routed DEF
+       or netlist of either level differs from the release's checksums.
+     - ``eco-start``; its failing case ``eco-start-bad`` in CI
+     - open
+   * - E5
+     - A reset of one domain alone could leave the lock history set while
+       LOCK_LOST is cleared, and flag a loss of a lock from before the reset.
+     - low
+     - None is needed: ``rst_n`` is the only reset pin and resets every
+       domain together; the lock history resets with LOCK_LOST.
+     - top bench ``lock_reset``
+     - open
+   * - P1
+     - Chains 20 and 22 grow by 13 and 9 flops, odd counts, so both change
+       polarity; a tester program built from 1.0's chain table miscompares
+       every bit of them.
+     - medium
+     - The change plan and the integration guide give each chain's length
+       and polarity.
+     - scan flush of the changed top
+     - open
+   * - P2
+     - With 1.0's chain list the scan flush finds the 22 new flops in no
+       chain.
+     - medium
+     - The edit writes the changed chain list, which the scan flush reads.
+     - scan flush of the changed top
+     - open
+   * - P3
+     - The fallback route moves every wire (about 20,000 nets) and misses
+       the ``nets_rerouted`` goal.
+     - low
+     - Written in the plan: a fallback run stands in ``signoff/pending``.
+     - goals of ``cpr_top_eco``
+     - open
+   * - P4
+     - Sign-off counts only cells with signal pins, so fill removed under
+       new cells counts 0, and a ``cells_removed`` goal of 200 would pass the
+       loss of 200 logic cells.
+     - low
+     - ``cells_removed`` goal 0, ``cells_added`` 130; fill is left out of
+       both bases.
+     - goals of ``cpr_top_eco``
+     - open
+   * - P5
+     - Two ERROR rules disagreed on an event sampled at or before the edge
+       of a clear: the event rule read it set at W+1, the clear rule cleared
+       it.
+     - low
+     - The event rule holds until a clear acts, and an event sampled at W
+       is named among those cleared.
+     - top bench ``error_clear_event``
+     - open
+   * - P6
+     - The specification tied LOCK_LOST to reads of STATUS, which do not
+       touch it.
+     - low
+     - Reworded: any fall of an enabled lane's lock since the bit was last
+       cleared.
+     - top bench ``lock_between_reads``
+     - open

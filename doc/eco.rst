@@ -113,8 +113,10 @@ The 1.0 RTL and scripts stay as they are, so that ``make signoff`` builds the
    into the scan chain of their clock.
 5. It routes the new and changed nets incrementally, clearing and routing
    again any net that the router names in DRT-1231. Only if that fails does it
-   fall back to release 1.0's full route in the incremental guides, which
-   moves every wire and is written down as the fallback taken.
+   fall back to release 1.0's full route in the incremental guides. That
+   moves every wire (about 20,000 nets), so the run then misses its
+   ``nets_rerouted`` goal, and the miss stands in ``signoff/pending`` with
+   its figure and cause.
 6. It repairs the new and changed paths only, fills, extracts and writes the
    merged GDS.
 
@@ -128,10 +130,10 @@ estimates below, set before the first run.
    ==================  ========  ===============================================================
    Figure              Goal      Basis
    ==================  ========  ===============================================================
-   ``cells_added``     at most   22 scan flip-flops, about 60 gates and a few hold buffers, and
-                       300       new fill in the gaps that the new cells leave (about 180)
-   ``cells_removed``   at most   fill cells under the new cells (about 130); no logic cell is
-                       200       removed
+   ``cells_added``     at most   22 scan flip-flops, about 60 gates and a few hold buffers; fill
+                       130       has no signal pin and is not counted
+   ``cells_removed``   0         no logic cell is removed; the fill taken out under new cells
+                                 (about 130) is not counted
    ``cells_moved``     0         no 1.0 cell moves
    ``nets_rerouted``   at most   about 80 new nets, the changed nets of the read mux, the copy,
                        300       the clock leaves and the chain splices, and the nets of any cell
@@ -143,5 +145,10 @@ Scan
 
 The 13 new ``core_clk`` flip-flops join top chain 20 after
 ``u_regs.eb_err_q[3]``, and the 9 new ``axi_clk`` flip-flops join chain 22
-after ``u_regs.error_q[4]``, each in a walk from the flop that they follow. The integration
-guide gives the new chain lengths.
+after ``u_regs.error_q[4]``, each in a walk from the flop that they follow.
+The edit writes the new chain list, which the scan flush check reads. Both
+chains change length by an odd count, so both change polarity. Chain 20
+goes from 1,091 inverting flops to 1,104 that do not invert, and chain 22
+from 162 flops that do not invert to 171 that do. Chain 21 keeps its 1,091
+inverting flops. A tester program built for release 1.0's chains must be
+generated again.

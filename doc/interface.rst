@@ -263,7 +263,7 @@ Access rules
 * ERROR: a bit sets at the ``core_clk`` edge that samples its event (a buffer
   error pulse, a deskew error, or a loss of lock on an enabled lane), and a
   read accepted at the second ``axi_clk`` edge after that edge, or later,
-  returns it set. A clear that takes effect at ``axi_clk`` edge W acts on the
+  returns it set until a clear acts on it at a later ``core_clk`` edge. A clear that takes effect at ``axi_clk`` edge W acts on the
   sticky bits at the ``core_clk`` edge that coincides with W+1. A read
   accepted at W+1 or later returns the bit cleared unless an event sampled at
   that ``core_clk`` edge or later sets it again, so a clear and a new event in
@@ -336,8 +336,8 @@ this is the outcome.
    * - An ERROR clear and a new event on the same bit in one cycle
      - The bit stays set. The event is in the same cycle when it is sampled
        at the ``core_clk`` edge at which the clear acts (W+1 for a clear
-       that takes effect at ``axi_clk`` edge W) or later; an event sampled
-       between W and W+1 is cleared.
+       that takes effect at ``axi_clk`` edge W) or later. An event sampled
+       at an earlier edge, the one at W included, is cleared.
    * - An ERROR clear and a read of ERROR accepted one ``axi_clk`` edge later
      - The read returns the bits cleared (and any bit that an event sampled at
        W+1 or later sets again, once its own two edges have passed). In release

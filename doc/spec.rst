@@ -409,8 +409,9 @@ ERROR's sticky bits (EB_ERR, DSK_ERR and, from release 1.1, LOCK_LOST) are
 held in ``core_clk`` and read through an ``axi_clk`` copy. The copy is taken
 through the mask of a clear that is written or pending, so a read accepted one
 ``axi_clk`` edge after the clear returns the bits cleared (Greenfinch-CPR
-release 1.1 change). LOCK_LOST[k] records a fall of ``sts_lock`` of an enabled
-lane k between two reads of STATUS.
+release 1.1 change). LOCK_LOST[k] records any fall of ``sts_lock`` of enabled
+lane k since the bit was last cleared, including one that no read of STATUS
+sees.
 
 Floorplan
 ~~~~~~~~~
