@@ -9,9 +9,10 @@ export TMPDIR := /tmp
 # partition's placed database and the top's synthesized netlist.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-eb test-function test-flow test-checks test-early vectors flow signoff release handoff
+.PHONY: test test-model test-eb test-function test-function-eco test-eco test-flow test-checks test-early vectors \
+  flow signoff release handoff eco handoff-eco
 
-test: test-model test-eb test-function test-flow test-checks test-early
+test: test-model test-eb test-function test-function-eco test-flow test-checks test-early test-eco
 
 test-model:
 	@mkdir -p $(CI_OUT)
@@ -42,6 +43,12 @@ test-function:
 	$(SIGNOFF) run signoff/cpr_subc.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/subc_function
 	$(SIGNOFF) run signoff/cpr_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_function
 
+# Release 1.1 on the patched copy of the RTL and the benches
+test-function-eco:
+	@mkdir -p $(CI_OUT)
+	$(MAKE) -C flow eco-source
+	$(SIGNOFF) run signoff/cpr_top_eco.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_eco_function
+
 test-flow:
 	$(MAKE) -C flow subc-ci
 	$(MAKE) -C flow subc-ci-bad
@@ -54,6 +61,10 @@ test-checks:
 test-early:
 	$(MAKE) -C flow subc-ci-early
 	$(MAKE) -C flow top-early
+
+# Release 1.0 guard on its stand-in tree, which needs no build
+test-eco:
+	$(MAKE) -C flow eco-start-bad
 
 vectors:
 	python3 model/gen_trig_pkg.py
@@ -70,3 +81,9 @@ release:
 
 handoff:
 	$(MAKE) -C flow handoff handoff-check handoff-check-bad handoff-check-lef handoff-check-lef-bad
+
+eco:
+	$(MAKE) -C flow eco
+
+handoff-eco:
+	$(MAKE) -C flow handoff-eco

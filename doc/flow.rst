@@ -79,6 +79,109 @@ The placed partition's views (``TOP_SUBC_DIR=build/subc/views``) and
 ``TOP_BACK_REUSE_PLACE=1`` and ``SUBC_BACK_REUSE_PLACE=1`` remain as
 developer shortcuts; ``make signoff`` needs none of them.
 
+Release 1.1 ECO run
+-------------------
+
+Release 1.1 is made on the routed top of release 1.0, as the Greenfinch-CPR
+release 1.1 change describes in its section How the ECO is made. The 1.0
+build stays where ``make signoff`` put it, and everything of 1.1 goes to
+``build/eco``. ``make eco`` (from the repository's root) runs these steps
+in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Does
+     - Output
+   * - ``start``
+     - builds the 1.0 layout where it is absent, as ``make signoff`` does,
+       and compares the routed DEF and netlist of both levels with
+       ``runs/release_1_0.sha256`` (``make -C flow eco-start``)
+     - ``build/eco/start.ok``
+   * - ``source``
+     - copies the RTL and the benches and applies the patches in ``eco/``
+       (``make -C flow eco-source``)
+     - ``build/eco/source``
+   * - ``synth``
+     - synthesizes the copy's top, the reference for equivalence
+       (``make -C flow eco-synth``)
+     - ``build/eco/synth``
+   * - ``layout``
+     - edits, routes and finishes the released top
+       (``make -C flow eco-final``)
+     - ``build/eco/top``
+   * - ``eco_signoff``
+     - ``signoff run signoff/cpr_top_eco.toml --record``
+     - ``build/eco/so_full``
+   * - ``flat_timing``
+     - flat timing of the changed top's netlist and SPEF with the released
+       partitions
+     - ``build/eco/flat_timing``
+   * - ``checks``
+     - every own check that reads the top or the RTL, on the changed top
+       (``make -C flow eco-checks``)
+     - ``build/eco/checks``
+
+As in ``make signoff``, each step runs even when an earlier one missed, and
+its log, exit status and wall time go to ``build/eco/run``. The summary in
+``build/eco/run/summary.txt`` ends with ``MAKE ECO PASS`` and exit 0 only
+when every step exited 0, the sign-off run of the changed top says SIGNOFF
+PASS, and flat timing and every check pass. Its partition rows are those of
+release 1.0's run, which the ECO's levels check reads. The top flow's ECO
+rounds (stage 8.3) belong to 1.0 and are not read. ``ECO_SIGNOFF_RECORD=``
+leaves the figures in ``runs/signoff.csv`` as they are.
+
+The start step stops the run when a file differs, and names that file. The
+stages on the layout depend on ``build/eco/start.ok``, which the step
+writes only when all four files match. ``ECO_START_BUILD=0`` compares the
+files as they stand without the released flow's targets, for a build that
+must not be written. ``make -C flow eco-start-bad`` shows the comparison
+failing: it writes a small stand-in tree under ``build/eco/start_bad``,
+checks that the tree matches its own sums, changes one file, and passes only
+when the comparison then stops and names that file. ``make test`` runs it,
+since it needs no build.
+
+The checks step runs these checks of ``make -C flow checks`` on the changed
+top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reads
+   * - ``checks-slvt``
+     - the changed top's database beside the released partition's
+   * - ``checks-channels``
+     - the changed top's database
+   * - ``checks-scan-top``
+     - the changed top's database and its chain list
+       (``build/eco/top/4_scan_chains.tcl``, which the layout step writes)
+   * - ``checks-reset``
+     - the patched copy of the RTL
+   * - ``checks-ir``
+     - the changed top's sign-off run with the partition's released run
+
+The partition is that of release 1.0, so its own checks (utilization, the
+Gray pointer crossing and the partition's scan flush) are not run again.
+The reset check takes the RTL from the copy, but the file list of the
+project's design description and the reset benches from the project tree.
+A patch that adds an RTL file or changes a reset bench is therefore not
+seen by it.
+
+Two targets read the changed top after ``make eco``:
+
+* ``make handoff-eco`` writes the hand-off views of the changed top and runs
+  their checks, as ``make handoff`` does for 1.0, into ``build/eco/handoff``.
+* ``make -C flow gatesim-eco`` runs the gate-level deskew simulation and its
+  bad case on the changed top's netlist and SPEF, into
+  ``build/eco/gatesim``. The bench is release 1.0's, from the project tree.
+
+Neither builds its inputs. In CI, ``make test`` also copies and patches the
+source (``make -C flow eco-source``) and runs
+``signoff run signoff/cpr_top_eco.toml --only lock,design,bench,coverage,mutants``
+into ``build/ci/top_eco_function``.
+
 
 Partition cpr_subc
 ------------------

@@ -15,6 +15,8 @@ CHECKS_SUBC_SPEF    ?= $(BUILD)/subc/9_final.spef
 CHECKS_SUBC_SIGNOFF ?= $(BUILD)/subc/so_full
 CHECKS_TOP_SIGNOFF  ?= $(BUILD)/top/so_full
 CHECKS_SRAM_LIB     ?= $(BUILD)/top/views/fakeregfile_64x64.lib
+# Root of a copy of rtl/ for the reset check, when not the project's own
+CHECKS_RTL_ROOT     ?=
 
 .PHONY: checks checks-slvt checks-util checks-gray checks-channels checks-scan checks-scan-top \
   checks-reset checks-ir checks-help checks-bad checks-slvt-bad checks-util-bad checks-gray-bad \
@@ -64,7 +66,7 @@ checks-scan-top:
 	  --out $(CHECKS_DIR)/scan_flush_top
 
 checks-reset:
-	$(PYTHON) $(MEASURE)/reset_x.py --out $(CHECKS_DIR)/reset_x
+	$(PYTHON) $(MEASURE)/reset_x.py $(if $(CHECKS_RTL_ROOT),--rtl-root $(CHECKS_RTL_ROOT)) --out $(CHECKS_DIR)/reset_x
 
 checks-ir:
 	$(PYTHON) $(MEASURE)/ir_flat.py --subc $(CHECKS_SUBC_SIGNOFF) --top $(CHECKS_TOP_SIGNOFF) \

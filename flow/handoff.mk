@@ -22,6 +22,7 @@ HANDOFF_SUBC_VIEWS   ?= $(BUILD)/subc/views_final
 HANDOFF_SRAM_LIB     ?= $(BUILD)/top/views/fakeregfile_64x64.lib
 HANDOFF_TOP_SDC      ?= $(ROOT)/constraints/cpr_top.sdc
 HANDOFF_SUBC_SDC     ?= $(ROOT)/constraints/cpr_subc.sdc
+HANDOFF_ORIGIN       ?= make -C flow handoff (flow/handoff.mk)
 
 # Four threads, pinned, beside the flows
 HANDOFF_THREADS ?= 4
@@ -129,7 +130,7 @@ $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) &: $(HANDOFF_STAMPS)/copies.sha
 # Manifest: each file with its checksum and source
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES)
-	@{ echo "cpr_top hand-off, written by make -C flow handoff (flow/handoff.mk)"; \
+	@{ echo "cpr_top hand-off, written by $(HANDOFF_ORIGIN)"; \
 	  echo "top database   $(HANDOFF_TOP_ODB)"; \
 	  echo "top SPEF       $(HANDOFF_TOP_SPEF)"; \
 	  echo "partition      $(HANDOFF_SUBC_ODB), views $(HANDOFF_SUBC_VIEWS)"; \

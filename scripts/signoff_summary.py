@@ -100,9 +100,9 @@ def eco_rows(top_build, top_figures):
     return rows
 
 
-def aim_rows(subc_figures, top_figures, flat):
+def aim_rows(subc_figures, top_figures, flat, top_label="cpr_top"):
     rows = []
-    for level, figures in (("cpr_subc", subc_figures), ("cpr_top", top_figures)):
+    for level, figures in (("cpr_subc", subc_figures), (top_label, top_figures)):
         if not figures:
             continue
         for mode in ("func", "shift"):
@@ -127,8 +127,18 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--checks", default="slvt_share,utilization,gray_crossing,channels,scan_flush,"
                         "scan_flush_top,reset_x,ir_flat")
+    parser.add_argument("--top-label", default="cpr_top", help="the top's name in the table")
+    parser.add_argument("--top-report", help="the top's sign-off report (default BUILD/top/so_full/report.json)")
+    parser.add_argument("--flat", help="the flat timing folder (default BUILD/flat_timing/run)")
+    parser.add_argument("--checks-dir", help="the own checks' folder (default BUILD/checks)")
+    parser.add_argument("--no-top-eco", action="store_true",
+                        help="leave out the rows of the top flow's ECO stage (8.3), which the run did not make")
+    parser.add_argument("--title", default="MAKE SIGNOFF", help="the verdict's name")
     args = parser.parse_args()
     build = Path(args.build)
+    top_report = Path(args.top_report) if args.top_report else build / "top" / "so_full" / "report.json"
+    flat_folder = Path(args.flat) if args.flat else build / "flat_timing" / "run"
+    checks_folder = Path(args.checks_dir) if args.checks_dir else build / "checks"
 
     # Steps
     rows = []
@@ -139,14 +149,19 @@ def main():
 
     # Sign-off runs, flat timing, own scripts
     subc = signoff_rows("cpr_subc", build / "subc" / "so_full" / "report.json")
-    top = signoff_rows("cpr_top", build / "top" / "so_full" / "report.json")
+    top = signoff_rows(args.top_label, top_report)
     subc_rows, subc_figures = subc if isinstance(subc, tuple) else (subc, {})
     top_rows, top_figures = top if isinstance(top, tuple) else (top, {})
-    flat, flat_data = flat_rows(build / "flat_timing" / "run")
+    flat, flat_data = flat_rows(flat_folder)
     rows += subc_rows + top_rows + flat
-    rows += check_rows(build / "checks", args.checks.split(","))
-    rows += eco_rows(build / "top", top_figures)
-    rows += aim_rows(subc_figures, top_figures, flat_data)
+    rows += check_rows(checks_folder, args.checks.split(","))
+
+    # The top flow's ECO stage, when the run made it
+    if args.no_top_eco:
+        rows.append(("top ECO log", "INFO", "not read: the run has no ECO stage of the top flow", ""))
+    else:
+        rows += eco_rows(build / "top", top_figures)
+    rows += aim_rows(subc_figures, top_figures, flat_data, args.top_label)
 
     # Table
     misses = [row for row in rows if row[1] == "MISS"]
@@ -155,7 +170,7 @@ def main():
     for item, verdict, figure, where in rows:
         lines.append(f"{item:<{width}}  {verdict:<7}  {figure}" + (f"  ({where})" if where else ""))
     lines.append("")
-    lines.append("MAKE SIGNOFF PASS" if not misses else f"MAKE SIGNOFF FAIL: {len(misses)} misses")
+    lines.append(f"{args.title} PASS" if not misses else f"{args.title} FAIL: {len(misses)} misses")
     text = "\n".join(lines) + "\n"
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
