@@ -324,7 +324,7 @@ P6. The E rows are the findings that shaped the plan.
      - low
      - The event rule holds until a clear acts, and an event sampled at W
        is named among those cleared.
-     - top bench ``error_clear_event``
+     - top bench ``error_clear_meets``
      - open
    * - P6
      - The specification tied LOCK_LOST to reads of STATUS, which do not

@@ -34,7 +34,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Detailed route, incremental
 # The router can stop on DRT-1231 at a pin of a cell that the edit did not
 # touch (release 1.0's ECO tries, runs m4-try1 and m4-try2): that cell's
-# nets lose their wires and the router runs again, five times at most.
+# nets lose their wires and the router runs again. Markers that a pass
+# leaves get the same treatment with new guides: 1.0 wires that ran over
+# fill on M2 now cross a new cell's pins (the first try of run m5-eco left
+# 148 such markers, unchanged over 56 iterations), and the router keeps
+# wires that it was not given. Five passes at most.
 proc route_pass {report} {
   utl::teeStringBegin
   set failed [catch {
@@ -54,37 +58,100 @@ proc marker_count {report} {
   return $count
 }
 
+proc find_instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# Clear a net's wires, once it is a signal net with wires
+proc clear_net {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  lappend ::eco_nets $net
+  return 1
+}
+
+# Nets that a marker report names, and the nets of the cells that it names
+proc marker_nets {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets [find_net $name]
+      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [find_instance $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 set report [report_path E2_route_drc.rpt]
 set passes {}
 set method incremental
 set markers -1
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
   lassign [route_pass $report] failed message log
-  if {!$failed} {
-    set markers [marker_count $report]
-    lappend passes "pass $attempt: incremental, $markers markers"
+
+  # A pin without access: clear its cell's nets
+  if {$failed} {
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log -> pin_inst]} {
+      error "route: detailed_route: $message"
+    }
+    set inst [find_instance $pin_inst]
+    if {$inst eq "NULL"} {
+      error "route: no instance $pin_inst for DRT-1231"
+    }
+    set destroyed 0
+    foreach iterm [$inst getITerms] {
+      incr destroyed [clear_net [$iterm getNet]]
+    }
+    lappend passes "pass $attempt: DRT-1231 at [$inst getName], $destroyed of its nets cleared"
+    puts "route: DRT-1231 at [$inst getName]; its nets' wires destroyed, routing again"
+    continue
+  }
+
+  # Clean, or the markers' nets again with new guides
+  set markers [marker_count $report]
+  if {$markers == 0 || $attempt == 5} {
+    lappend passes "pass $attempt: $markers markers"
     break
   }
-  if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log -> pin_inst]} {
-    error "route: detailed_route: $message"
-  }
-  set inst [$block findInst $pin_inst]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $pin_inst]]
-  }
-  if {$inst eq "NULL"} {
-    error "route: no instance $pin_inst for DRT-1231"
-  }
+  set nets [marker_nets $report]
+  global_route -start_incremental
   set destroyed 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    lappend eco_nets $net
-    incr destroyed
+  foreach net $nets {
+    incr destroyed [clear_net $net]
   }
-  lappend passes "pass $attempt: DRT-1231 at [$inst getName], $destroyed of its nets cleared"
-  puts "route: DRT-1231 at [$inst getName]; its nets' wires destroyed, routing again"
+  global_route -end_incremental
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  lappend passes "pass $attempt: $markers markers on [llength $nets] nets, $destroyed of them cleared with new guides"
+  puts "route: $markers markers; the wires of $destroyed nets destroyed, routing again"
+  if {$destroyed == 0} {
+    break
+  }
 }
 
 # Fallback: every net again, as release 1.0's ECO stage routes
@@ -92,6 +159,7 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
 # wire, so nets_rerouted then counts them all.
 if {$markers != 0} {
   set method "full reroute (fallback)"
+  file copy -force $report [report_path E2_route_incremental_drc.rpt]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
@@ -105,7 +173,7 @@ if {$markers != 0} {
 }
 
 set lines [list "Release 1.1 routing" "" "method: $method" \
-  "nets given to the router: [llength [lsort -unique $eco_nets]] ($cleared old wires cleared first)" \
+  "nets given to the router: [llength [lsort -unique $eco_nets]] ($cleared with old wires at the start)" \
   {*}$passes "router markers: $markers"]
 write_report E2_route.txt [join $lines "\n"]
 
