@@ -62,9 +62,11 @@ test-early:
 	$(MAKE) -C flow subc-ci-early
 	$(MAKE) -C flow top-early
 
-# Release 1.0 guard on its stand-in tree, which needs no build
+# Release 1.0 guard on its stand-in tree, which needs no build, and the
+# release 1.1 scenarios, which must fail on the 1.0 RTL
 test-eco:
 	$(MAKE) -C flow eco-start-bad
+	$(MAKE) -C flow eco-bench-on-1-0
 
 vectors:
 	python3 model/gen_trig_pkg.py

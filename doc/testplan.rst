@@ -4,8 +4,10 @@ Greenfinch-CPR test plan
 Two testbenches check the RTL against vectors from the reference model
 (``model/``): ``cpr_subc_tb`` for the partition and ``cpr_top_tb`` for the
 block. Each run is one scenario, chosen by ``+test=NAME``, and ends with
-BENCH PASS or BENCH FAIL. Every run has a watchdog. All runs of one bench take
-less than 40 s together.
+BENCH PASS or BENCH FAIL. The one exception is ``error_lock`` of release 1.1,
+which runs seven scenarios in turn, each of which you can also run alone by
+its own name. Every run has a watchdog. All runs of one bench take less than
+40 s together.
 
 Vectors
 -------
@@ -247,8 +249,20 @@ where the top bench shows it.
        opens a round; a marker in the completing cycle and one in the
        REALIGN cycle are not shown (the cycle of a REALIGN is not seen at the
        ports)
-   * - ERROR: a clear and a new error in one cycle
-     - not shown: the cycle of an error pulse is not seen at the ports
+   * - ERROR: a clear and a new event on the same bit in one cycle
+     - ``error_clear_meets`` (release 1.1) for LOCK_LOST, with the loss
+       sampled at W, between W and W+1, at W+1 and between W+1 and W+2; not
+       shown for EB_ERR and DSK_ERR, whose events are not seen at the ports
+   * - an ERROR clear and a read of ERROR accepted one ``axi_clk`` edge later
+     - ``error_clear_read`` (release 1.1): reads at W, W+1 and W+2 for
+       EB_ERR, DSK_ERR and LOCK_LOST
+   * - a loss of lock and a CMD.APPLY that disables the lane in one cycle
+     - ``lock_lane_disabled`` (release 1.1): the loss sampled from two core
+       edges before the APPLY takes effect to two edges after it
+   * - a loss of lock and a clear of LOCK_LOST of that lane in one cycle
+     - ``error_clear_meets`` (release 1.1), the loss sampled at W+1
+   * - ``rst_n`` while LOCK_LOST is set or a lock has just been lost
+     - ``lock_reset`` (release 1.1)
    * - an SRAM word read and written in one cycle
      - cannot be reached in function, where the read address is the write
        address less D_k; the bench may not look inside the top for an
@@ -308,6 +322,162 @@ catch depends on where the loads fall: with ``master_lane3``'s changes 10 lane
 words earlier no load has both bits set, and a hand-made copy of the change
 passes that run.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 changes the top bench through its bench patch in ``eco/``, which
+``make -C flow eco-source`` applies to the copy in ``build/eco/source``
+together with the register file patch (Greenfinch-CPR release 1.1 change,
+How the ECO is made). The bench in ``tb/`` stays that of release 1.0. The
+patched bench adds the run ``error_lock`` and an ERROR monitor that every run
+uses.
+
+ERROR monitor
+~~~~~~~~~~~~~
+
+Every run checks LOCK_LOST in each read of ERROR, and LOCK in each read of
+STATUS, to the cycle. The bench keeps each lane's lock history from the
+output words alone. A loop counts a valid word whose error sum lies within
+64 of zero two core edges after the top's output register takes it,
+``sts_lock`` follows one edge later, and the register file samples it one
+edge after that. From the writes on the port the bench also follows the
+applied LINE_EN, which CMD.APPLY copies at the second core edge after its
+write takes effect, and each clear of LOCK_LOST. A read accepted at
+``axi_clk`` edge R must then return LOCK_LOST as the sticky bits held it
+three core edges before R, less a clear written one or two ``axi_clk`` edges
+before R, which is what the access rules give (Greenfinch-CPR interface,
+Access rules). STATUS.LOCK must be ``sts_lock`` of three core edges before R.
+Bits [7:5] and [31:12] of ERROR must read 0. EB_ERR and DSK_ERR events are
+not seen at the ports, so each scenario checks those bits itself.
+
+The traffic runs lose lock often, because their noise takes single blocks
+outside the window. The monitor sees 14 to 33 losses a run, and LOCK_LOST
+reads 0xF after traffic in each of them.
+
+Lock losses in ``error_lock``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The losses come from the lanes' own loops. The bench sends a kick word among
+valid zero words, every instant at I = 1 and Q = 63, whose error sum at phase
+0 is 480. With the gains KP, KI and KR at 15 a kick moves a loop's phase by a
+few LSB of 2^24, so the next kick meets the same phase. The bench may not
+look inside the top, and the sign-off command runs the same bench on the
+netlists, so ``sts_lock`` is never forced.
+
+Each scenario starts with a reset and valid zero words on every lane, waits
+for every lane to lock, and measures the cycles from a kick to its output
+word: 17 on lane 0 and 26 on the others. The timed scenarios place their
+kicks by that count, and each checks that the loss was sampled at the core
+edge it aimed at.
+
+.. list-table:: Scenarios of ``error_lock``
+   :header-rows: 1
+
+   * - Scenario
+     - What it checks
+   * - ``lock_between_reads``
+     - Lane 3 loses and regains lock between two reads of STATUS that both
+       show LOCK set, and ERROR then shows LOCK_LOST[3]. A read accepted at
+       the first ``axi_clk`` edge at which the access rules let a loss show
+       returns it, and a read one edge earlier does not.
+   * - ``error_clear_read``
+     - Stopped lane clocks set EB_ERR[3:2] and a marker on lane 1 alone sets
+       DSK_ERR. The read accepted at the clear's own edge W returns the old
+       value, and reads at W+1 and W+2 return the bit cleared. DSK_ERR and
+       LOCK_LOST[0] cleared in one write read cleared at W+1, and LOCK_LOST[1]
+       at W+1 and W+3.
+   * - ``error_clear_meets``
+     - A clear of LOCK_LOST[1] at W meets a loss sampled d core edges after
+       W, for d from 0 to 3. The bit stays cleared for d of 0 and 1 and is set
+       again for 2 and 3. The read at W+1 returns it cleared in every case,
+       and the read at W+3 already returns the new loss.
+   * - ``error_strobes``
+     - Strobes 1100 write nothing, and a write to 0x0B4, an unmapped address
+       with ERROR's word index, answers SLVERR and writes nothing. Byte 1
+       alone clears LOCK_LOST alone and byte 0 alone clears EB_ERR and
+       DSK_ERR alone, each read at W+1. A write with both strobes clears the
+       LOCK_LOST bits that it names.
+   * - ``lock_lane_disabled``
+     - A LOCK_LOST bit stays set when its lane is disabled. A loss on lane 2
+       is sampled d core edges after the edge at which the CMD.APPLY that
+       disables the lane takes effect, for d from -2 to 2; it counts for d up
+       to 0 and sets nothing for 1 and 2. A loss after the lane is enabled
+       again counts.
+   * - ``lock_master_change``
+     - MASTER changes from 0 to 2 with every lane in lock. With zero words
+       every error stays 0 through the load, so no lock may fall and LOCK_LOST
+       stays 0. Losses on the new master and on lane 0, now a slave, set
+       their bits, and the change back to master 0 loses no lock.
+   * - ``lock_reset``
+     - ``rst_n`` falls before the second core edge after a loss on lane 1 is
+       sampled. The read of ERROR waiting at the release returns 0, a kick
+       before lane 1 locks again sets nothing, LOCK_LOST stays 0 once every
+       lane is locked again, and the first loss after that sets it.
+
+Checks on the 1.0 RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+``make -C flow eco-bench-on-1-0`` shows that the seven scenarios test the
+change. It builds the patched bench in Verilator twice, on the 1.0 RTL with
+only the bench patch applied (``build/eco/bench_on_1_0/copy``) and on the
+patched copy of ``make -C flow eco-source``. It runs each scenario alone on
+both, prints each verdict, and passes only when every scenario fails on the
+1.0 RTL and passes on the 1.1 RTL. It takes about two minutes.
+
+On the 1.0 RTL ``error_clear_read`` fails at the read two ``axi_clk`` edges
+after the clear of EB_ERR[2], which still returns the bit. The other six fail
+at their first read that expects a LOCK_LOST bit, which release 1.0 does not
+have. Given ``ECO_BENCH_TESTS="axi lock_reset"`` the target fails, as it must,
+since ``axi`` passes on both RTLs.
+
+Mutants on the release 1.1 configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cpr_top_eco.toml --only
+lock,design,bench,coverage,mutants -j 6`` passes on the patched copy, with
+99.5% of lines and 96.3% of branches covered. It catches 29 of 30 drawn
+mutants (96.7%) and 19 of 20 in control logic (95%), which meets the bars of
+``cpr_top``. None of the drawn mutants lies in the new logic. The two
+survivors are mutants 22 and 97, the survivors of release 1.0, for the
+reasons given under Mutants that survive.
+
+Since the draw misses the new logic, each change below was made by hand in a
+copy of the patched register file and run on ``error_lock``, which fails on
+every one.
+
+.. list-table:: Hand-made changes of the new logic
+   :header-rows: 1
+
+   * - Change
+     - First failure in ``error_lock``
+   * - copy not masked by the clear written at its edge
+     - ``error_clear_read``, read at W+1
+   * - copy not masked by the pending clear
+     - ``error_clear_read``, read at W+2
+   * - pending LOCK_LOST mask without its command flop
+     - ``lock_between_reads``, the first read that expects LOCK_LOST
+   * - ``lock_lost_q`` without reset
+     - ``lock_reset``, read at the release
+   * - ``lock_seen_q`` without reset
+     - ``lock_reset``, read at the release
+   * - loss not gated by the applied LINE_EN
+     - ``lock_lane_disabled``, loss one edge after the APPLY
+   * - loss gated by the shadow LINE_EN
+     - ``lock_lane_disabled``, loss two edges before the APPLY
+   * - rise of ``sts_lock`` counted in place of its fall
+     - ``error_clear_meets``
+   * - clear winning over a loss in the same cycle
+     - ``error_clear_meets``, loss at W+1
+   * - LOCK_LOST clear mask with bit 0 stuck at 1
+     - ``error_strobes``, clear of LOCK_LOST[3] and [1]
+   * - LOCK_LOST clear taken on the byte 0 strobe, in the command flop or in
+       the copy's mask
+     - ``error_strobes``, clear with strobes 0010
+   * - ERROR clear at unmapped addresses
+     - ``error_strobes``, write to 0x0B4
+   * - LOCK_LOST read on bits [10:7]
+     - ``lock_between_reads``
+
 Weaknesses found
 ----------------
 
@@ -330,6 +500,19 @@ Weaknesses found
   apart. The model gives decision errors after the pulse in ``reset_pulse``
   for 7 of 12 seeds tried (211 to 222); the scenario uses seed 212, which
   gives none, and ``reset_traffic``'s seed gives none as well.
+* LOCK_LOST sets on every lane in every traffic run of release 1.1. The lock
+  detector of release 1.0 drops the lock on a single block outside the
+  window, which the scenarios' noise gives every few hundred cycles, so
+  software that reads LOCK_LOST in traffic finds it set.
+* No scenario shows a loss of lock that a master change's load causes. With
+  zero words every error stays 0 through the load, and in traffic such a loss
+  cannot be told from one that the noise causes. ``lock_master_change`` shows
+  only that the change sets nothing by itself.
+* The ERROR monitor holds STATUS.LOCK to ``sts_lock`` of three core edges
+  before the read, which the interface does not state. A change of the
+  status copy's timing would fail every run that reads STATUS.
+* A clear of EB_ERR or DSK_ERR that meets a new event is not shown, since
+  the cycle of those events is not seen at the ports.
 
 Physical checks that wait for the routed design
 -----------------------------------------------

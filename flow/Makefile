@@ -105,6 +105,7 @@ help:
 	@echo "make -C flow eco-route        E2 incremental route of the new and changed nets"
 	@echo "make -C flow eco-final        E3 final database, DEF, netlist, SPEF, merged GDS of the changed top"
 	@echo "make -C flow eco-script SCRIPT=f.tcl  an own script in the ECO stages' environment"
+	@echo "make -C flow eco-bench-on-1-0  the release 1.1 scenarios on the 1.0 RTL (each must fail) and on the 1.1 RTL (each must pass)"
 	@echo "make -C flow eco-checks       own checks of the top on the changed top, into build/eco/checks"
 	@echo "make -C flow eco-summary      the summary table of the last ECO run alone"
 	@echo "make -C flow handoff-eco      hand-off views of the changed top and their checks, into build/eco/handoff"
