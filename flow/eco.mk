@@ -92,3 +92,13 @@ $(ECO_TOP)/9_final.odb $(ECO_TOP)/9_final.gds $(ECO_TOP)/9_final.spef $(ECO_TOP)
 .PHONY: eco-script
 eco-script:
 	$(ECO_RUN) $(SCRIPT)
+
+# Pictures of the changed top, as stage 10 draws the released one
+ECO_IMAGES := $(ECO_TOP)/reports/10_clock.png $(ECO_TOP)/reports/10_routing.png
+.PHONY: eco-images
+eco-images: $(ECO_IMAGES)
+
+$(ECO_IMAGES) &: $(ECO_TOP)/9_final.def $(TOP_SCRIPTS)/10_images.py $(FLOW_DIR)/scripts/common/layout_image.py
+	$(call timed,10_images,$(ECO_LOGS),$(PYTHON) $(TOP_SCRIPTS)/10_images.py --def $(ECO_TOP)/9_final.def \
+	  --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(SRAM_LEF) $(SUBC_LEF) \
+	  --clock $(ECO_TOP)/reports/10_clock.png --routing $(ECO_TOP)/reports/10_routing.png)

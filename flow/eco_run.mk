@@ -122,7 +122,7 @@ eco:
 	$(call eco_step,start,$(MAKE) -f $(FLOW_DIR)/Makefile eco-start)
 	$(call eco_step,source,$(MAKE) -f $(FLOW_DIR)/Makefile eco-source)
 	$(call eco_step,synth,$(MAKE) -f $(FLOW_DIR)/Makefile eco-synth)
-	$(call eco_step,layout,$(MAKE) -f $(FLOW_DIR)/Makefile eco-final)
+	$(call eco_step,layout,$(MAKE) -f $(FLOW_DIR)/Makefile eco-final eco-images)
 	$(call eco_step,eco_signoff,cd $(ROOT) && $(SIGNOFF) run signoff/cpr_top_eco.toml -j $(TOP_THREADS) \
 	  $(ECO_SIGNOFF_RECORD) -D subc_views=build/subc/views_final --out $(ECO_SIGNOFF_DIR))
 	$(call eco_step,flat_timing,$(MAKE) -f $(FLOW_DIR)/Makefile flat-timing $(ECO_FLAT_VARS))

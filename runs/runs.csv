@@ -33,3 +33,6 @@ m4-signoff,2026-12-23,1972efd,cpr_top+cpr_subc,make signoff (clean clone; empty 
 m4-gatesim2,2026-12-23,1972efd,cpr_top+cpr_subc,make -C flow gatesim-deskew gatesim-deskew-bad GATESIM_JOBS=6 on the m4-signoff build,gate-level simulation,,,,,,,GATESIM PASS 26 of 26 (13 cases at SS and FF delays; ends_sweep passes); bad_minus4 fails as it must; 62 min at 6 simulations at once; runs/m4/gatesim_m4-gatesim2.txt
 m4-handoff,2026-12-23,1972efd,cpr_top,make handoff on the m4-signoff build,hand-off views,,,,,,,HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.6 ps of flat timing; bad case fails; route test of the abstract passes and its bad case fails
 m4-release,2026-12-23,1e4c368 (flow inputs as 1972efd),cpr_top+cpr_subc,make release on the m4-signoff build (project tree),release sign-off,104.0 subc / 13.7 top (SS),0,7.5 subc / 10.3 top (FF),0,0,,SIGNOFF PASS at the release bars at both levels with the locked limits and the record compared (cpr_subc 28 checks and cpr_top 30 checks passed)
+m5-cts,2026-12-23,6d54ba6,cpr_top,stage 7 of the top three times from m4-signoff's 5_place.odb in three clones (x3 with address randomization off),clock tree,,,,,,,x1 and x3 gave m4-try3's 7_cts.odb (MD5 f723b013197c) and x2 release 1.0's (79c3c496f05c); the two differ in the mirroring of two cells (runs/m5_release_1_1.rst)
+m5-rebuild,2026-12-23,6d54ba6,cpr_top+cpr_subc,make signoff (clean clone; empty build),top clock tree (stopped),,,,,,,partition 9_final.def and 9_final.v equal to release 1.0's; top equal to it through 5_place.odb; stage 7 gave m4-try3's clock-tree database (f723b013197c) and again after its output was deleted; stopped since the rebuilt top could not match release 1.0
+m5-eco-try1,2026-12-23,c7254dc (project tree),cpr_top,make -C flow eco-edit eco-route on release 1.0's routed top (build of run m4-signoff),ECO route (stopped),,,,,148 markers,,edit 82 cells and 4 hold buffers; route pass 1 stopped on DRT-1231 at out2_data[103]_reg/SI; pass 2 ended with 148 markers (M2 shorts between 1.0 wires laid over fill and the new cells) unchanged for 56 iterations; route stage changed to send marker nets back with new guides
