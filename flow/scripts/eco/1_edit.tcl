@@ -6,6 +6,25 @@ read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Pins of every signal net before the edit
+# A net whose pins change keeps its old wires, which the router takes as
+# done: every such net goes to the router, found by comparing pins.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
 # Lookups
 # Database names escape the brackets of bus bits.
 proc database_name {name} {
@@ -74,7 +93,6 @@ proc only {list what} {
 # New cells and nets
 set added_cells {}
 set new_nets {}
-set changed_nets {}
 
 # Net names end in _net: a netlist can't give a cell's name to a wire.
 proc new_net {name} {
@@ -113,7 +131,6 @@ proc reconnect {name pin net} {
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  lappend ::changed_nets $old $net
 }
 
 set gate_vt R
@@ -422,7 +439,6 @@ foreach {flops candidates} [list $axi_flops $axi_leaves $core_flops $core_leaves
       }
     }
     [$inst findITerm CLK] connect $best
-    lappend changed_nets $best
     lappend clock_lines [format "%-40s %-40s %6.1f um" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
   }
 }
@@ -508,7 +524,6 @@ foreach {after flops} [list u_regs.error_q[4]_reg $axi_flops u_regs.eb_err_q[3]_
     set feed [[$inst findITerm QN] getNet]
   }
   $next_pin connect $feed
-  lappend changed_nets $feed
 
   # Chain list of the changed top
   set escaped [database_name $after]
@@ -670,11 +685,14 @@ foreach inst $added_cells {
     [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
     [expr {[distance [list $x $y] [list $target_x $target_y]] / 1000.0}]]
 }
-set new_names [lmap net $new_nets {$net getName}]
+set new_names {}
 set changed_names {}
-foreach net $changed_nets {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {$name ni $new_names && $name ni $changed_names} {
+  if {![dict exists $pins_before $name]} {
+    lappend new_names $name
+  } elseif {[dict get $pins_before $name] ne [net_pins $net]} {
     lappend changed_names $name
   }
 }
@@ -682,16 +700,16 @@ set changed_names [lsort $changed_names]
 set lines [list "Release 1.1 edit of [file tail $::env(ECO_START)]" "" \
   "cells added: [llength $added_cells] (new fill aside)" \
   "fill cells taken out under new cells: [llength $fill_removed]; fill cells added in what they left: $fill_added" \
-  "nets created: [llength $new_nets]; 1.0 nets changed: [llength $changed_names]" "" \
+  "nets created: [llength $new_names]; 1.0 nets whose pins changed: [llength $changed_names]" "" \
   "hold buffers: [llength $hold_buffers]" "" \
   "Cells" {*}$cell_lines "" "Clock leaves" {*}$clock_lines "" "Scan" {*}$chain_lines "" \
   "New and changed paths, placement estimates (setup SS, hold FF, mode func)" {*}$timing_lines "" \
-  "1.0 nets changed" {*}$changed_names]
+  "1.0 nets whose pins changed" {*}$changed_names]
 write_report E1_edit.txt [join $lines "\n"]
 
 # Nets for the router: the new ones and those whose pins changed
 set handle [open [stage_path E1_edit_nets.txt] w]
-puts $handle [join [lsort -unique [concat [lmap net $new_nets {$net getName}] $changed_names]] "\n"]
+puts $handle [join [lsort -unique [concat $new_names $changed_names]] "\n"]
 close $handle
 
 set problems [check_supplies]
