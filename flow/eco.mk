@@ -43,6 +43,14 @@ ECO_RUN = env $(TOP_ENV) DONT_USE="$(DONT_USE)" $(TOP_BACK_SETTINGS) OUT_DIR=$(E
   REPORT_DIR=$(ECO_TOP)/reports $(TOP_OPENROAD_RUN)
 ECO_LOGS := $(ECO_TOP)/logs
 
+# Routing of the ECO: incremental (the new and changed nets, DRT-1231 and
+# marker nets cleared and routed again) or full (every signal net again in
+# the incremental global route's guides, as release 1.0's ECO stage routes).
+# The default is full: three incremental tries (runs m5-eco-try1,
+# m5-eco-try2 and m5-eco-try3) each ended with 148 to 201 markers near the
+# new cells that no further iteration or cleared net moved.
+ECO_ROUTE ?= full
+
 # Hold margin (ps) of the new and changed paths at the edit, on placement
 # estimates
 ECO_NEW_HOLD_MARGIN ?= 15
@@ -75,10 +83,10 @@ $(ECO_TOP)/E1_edit.odb: $(ECO_DIR)/stamps/E1_edit.sha $(ECO_START_DEP) $(SRAM_LI
 
 # E2 routing of the new and changed nets, and repair of the new paths
 $(eval $(call stamp_rule,$(ECO_DIR)/stamps/E2_route.sha,\
-  $(ECO_TOP)/E1_edit.odb $(ECO_SCRIPTS)/2_route.tcl $(TOP_BACK_TCL),TOP_THREADS TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN))
+  $(ECO_TOP)/E1_edit.odb $(ECO_SCRIPTS)/2_route.tcl $(TOP_BACK_TCL),TOP_THREADS ECO_ROUTE))
 
 $(ECO_TOP)/8_3_eco.odb: $(ECO_DIR)/stamps/E2_route.sha
-	$(call timed,E2_route,$(ECO_LOGS),env ECO_NETS=$(ECO_TOP)/E1_edit_nets.txt $(ECO_RUN) $(ECO_SCRIPTS)/2_route.tcl)
+	$(call timed,E2_route,$(ECO_LOGS),env ECO_NETS=$(ECO_TOP)/E1_edit_nets.txt ECO_ROUTE=$(ECO_ROUTE) $(ECO_RUN) $(ECO_SCRIPTS)/2_route.tcl)
 
 # E3 final views: the top's own stage 9, on the ECO's folder
 $(eval $(call stamp_rule,$(ECO_DIR)/stamps/9_final.sha,\

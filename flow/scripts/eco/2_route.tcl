@@ -112,7 +112,9 @@ set report [report_path E2_route_drc.rpt]
 set passes {}
 set method incremental
 set markers -1
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
+# ECO_ROUTE full takes the fallback at once (see flow/eco.mk).
+set attempts [expr {$::env(ECO_ROUTE) eq "incremental" ? 5 : 0}]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   lassign [route_pass $report] failed message log
 
   # A pin without access: clear its cell's nets
@@ -158,8 +160,10 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
 # Taken only when the incremental route did not end clean; it moves every
 # wire, so nets_rerouted then counts them all.
 if {$markers != 0} {
-  set method "full reroute (fallback)"
-  file copy -force $report [report_path E2_route_incremental_drc.rpt]
+  set method "full reroute (fallback, ECO_ROUTE $::env(ECO_ROUTE))"
+  if {[file exists $report]} {
+    file copy -force $report [report_path E2_route_incremental_drc.rpt]
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
