@@ -3,7 +3,14 @@ Greenfinch-CPR interface
 
 This document gives what is seen at the ports and registers of ``cpr_top`` and
 of the partition ``cpr_subc``. The arithmetic behind the data is in the
-specification.
+specification. It describes release 1.1. Release 1.1 has the ports of
+release 1.0, and differs from it only in the register ERROR:
+
+* a read of ERROR accepted one ``axi_clk`` edge or more after a clear returns
+  the cleared bits (in release 1.0, reads accepted one and two edges after
+  the clear returned the bits from before it);
+* ERROR[11:8] is LOCK_LOST, a sticky bit a lane (reserved, reading 0, in
+  release 1.0).
 
 Top ports
 ---------

@@ -81,12 +81,16 @@ $(ECO_TOP)/E1_edit.odb: $(ECO_DIR)/stamps/E1_edit.sha $(ECO_START_DEP) $(SRAM_LI
 	$(call timed,E1_edit,$(ECO_LOGS),env ECO_START=$(ECO_START_DB) ECO_CHAINS_IN=$(ECO_CHAINS) ECO_NEW_HOLD_MARGIN=$(ECO_NEW_HOLD_MARGIN) \
 	  ECO_CHAINS_OUT=$(ECO_TOP)/4_scan_chains.tcl $(ECO_RUN) $(ECO_SCRIPTS)/1_edit.tcl)
 
-# E2 routing of the new and changed nets, and repair of the new paths
+# E2 routing of the new and changed nets
+# A route that leaves markers writes its database aside, and the nets that
+# the markers name are routed again with new guides, three rounds at most.
 $(eval $(call stamp_rule,$(ECO_DIR)/stamps/E2_route.sha,\
-  $(ECO_TOP)/E1_edit.odb $(ECO_SCRIPTS)/2_route.tcl $(TOP_BACK_TCL),TOP_THREADS ECO_ROUTE))
+  $(ECO_TOP)/E1_edit.odb $(ECO_SCRIPTS)/2_route.tcl $(ECO_SCRIPTS)/2_route_markers.tcl $(TOP_BACK_TCL),TOP_THREADS ECO_ROUTE))
 
 $(ECO_TOP)/8_3_eco.odb: $(ECO_DIR)/stamps/E2_route.sha
-	$(call timed,E2_route,$(ECO_LOGS),env ECO_NETS=$(ECO_TOP)/E1_edit_nets.txt ECO_ROUTE=$(ECO_ROUTE) $(ECO_RUN) $(ECO_SCRIPTS)/2_route.tcl)
+	@rm -f $(ECO_TOP)/E2_route_markers.odb
+	$(call timed,E2_route,$(ECO_LOGS),env ECO_NETS=$(ECO_TOP)/E1_edit_nets.txt ECO_ROUTE=$(ECO_ROUTE) $(ECO_RUN) $(ECO_SCRIPTS)/2_route.tcl \
+	  || { [ -f $(ECO_TOP)/E2_route_markers.odb ] && $(ECO_RUN) $(ECO_SCRIPTS)/2_route_markers.tcl; })
 
 # E3 final views: the top's own stage 9, on the ECO's folder
 $(eval $(call stamp_rule,$(ECO_DIR)/stamps/9_final.sha,\

@@ -37,3 +37,4 @@ m5-cts,2026-12-23,6d54ba6,cpr_top,stage 7 of the top three times from m4-signoff
 m5-rebuild,2026-12-23,6d54ba6,cpr_top+cpr_subc,make signoff (clean clone; empty build),top clock tree (stopped),,,,,,,partition 9_final.def and 9_final.v equal to release 1.0's; top equal to it through 5_place.odb; stage 7 gave m4-try3's clock-tree database (f723b013197c) and again after its output was deleted; stopped since the rebuilt top could not match release 1.0
 m5-eco-try1,2026-12-23,c7254dc (project tree),cpr_top,make -C flow eco-edit eco-route on release 1.0's routed top (build of run m4-signoff),ECO route (stopped),,,,,148 markers,,edit 82 cells and 4 hold buffers; route pass 1 stopped on DRT-1231 at out2_data[103]_reg/SI; pass 2 ended with 148 markers (M2 shorts between 1.0 wires laid over fill and the new cells) unchanged for 56 iterations; route stage changed to send marker nets back with new guides
 m5-eco-try2,2026-12-23,90e4217,cpr_top,make -C flow eco-final in the build of run m4-signoff (start check passed),ECO route (stopped),,,,,148 markers,,route pass 1 stopped on DRT-1231 at out2_data[103]_reg/SI; pass 2 and pass 3 (88 marker nets cleared with new guides) both ended with the same 148 markers near the new cells; the edit had sent only rewired nets to the router, so nets that new cells tap (resets, scan enables, register outputs) kept wires that never reached the new pins; stopped
+m5-eco-try3,2026-12-23,6e12554,cpr_top,make -C flow eco-final in the build of run m4-signoff (start check passed),ECO route (stopped),,,,,201 markers,,edit sends 147 nets (86 new and 61 whose pins changed); route pass 1 stopped on DRT-1231 at out2_data[103]_reg/SI again; pass 2 fell from 1854 markers to 201 by iteration 6 and stayed there (M2 shorts and spacing near the new cells; 16 shorts on M6); stopped at iteration 16; the full reroute in the incremental guides made the default
