@@ -57,7 +57,36 @@ for {set round 1} {$round <= 3 && $markers} {incr round} {
   }
   global_route -end_incremental
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+
+  # A pin without access clears its cell's nets, as in the first stage
+  # (bci_freq[48]_reg/SE in run m5-eco, as in release 1.0's first ECO try)
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log -> pin_inst]} {
+      error "route: detailed_route: $message"
+    }
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $pin_inst]]
+    }
+    if {$inst eq "NULL"} {
+      error "route: no instance $pin_inst for DRT-1231"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    lappend lines "round $round: DRT-1231 at [$inst getName], its nets cleared"
+    puts "route: DRT-1231 at [$inst getName]; its nets' wires destroyed, routing again"
+  }
+  if {$failed} {
+    error "route: detailed_route stopped on DRT-1231 five times"
+  }
   set markers [marker_count $report]
   lappend lines "round $round: [llength $nets] nets ([join [lmap net $nets {$net getName}] {, }]) routed again, $markers markers"
 }
