@@ -111,14 +111,21 @@ The 1.0 RTL and scripts stay as they are, so that ``make signoff`` builds the
    no 1.0 cell moved (fill is taken out only where a new cell goes), hangs the
    new flip-flops on the nearest leaf of their clock's tree, and stitches them
    into the scan chain of their clock.
-5. It routes the new and changed nets incrementally, clearing and routing
-   again any net that the router names in DRT-1231. Only if that fails does it
-   fall back to release 1.0's full route in the incremental guides. That
-   moves every wire (about 20,000 nets), so the run then misses its
-   ``nets_rerouted`` goal, and the miss stands in ``signoff/pending`` with
-   its figure and cause.
-6. It repairs the new and changed paths only, fills, extracts and writes the
-   merged GDS.
+5. It routes the changed top. The plan was an incremental route of the new
+   nets and of every 1.0 net whose pins changed, clearing the nets of any
+   cell that DRT-1231 names, with the full reroute in the released guides as
+   the written fallback. Three incremental tries ended with 148 to 201
+   markers near the new cells that the router did not move, so the fallback
+   is the default (``ECO_ROUTE = full`` in ``flow/eco.mk``; ``ECO_ROUTE =
+   incremental`` keeps the incremental route). Markers that the route leaves
+   send the nets that they name back to the router with new guides, three
+   rounds at most. The full reroute moves every wire (about 20,000 nets), so
+   the run misses its ``nets_rerouted`` goal, and the miss stands in
+   ``signoff/pending`` with its figure and cause.
+6. It screens the new and changed paths for hold on placement estimates at
+   the edit, with 15 ps of margin, and puts hold buffers in front of those
+   that fall short; nothing else is repaired. The top's stage 9 then
+   extracts, writes the views and merges the GDS.
 
 ``signoff/cpr_top_eco.toml`` signs off the result: the same locked limits,
 the released partition's run for the levels check, the patched RTL, and a

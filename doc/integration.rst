@@ -12,7 +12,30 @@ project's run table gives each run's command and commit). The figures here
 are those of run m4-signoff, ``make signoff`` from an empty build: its steps
 route both levels, run ``signoff run`` on each, time both levels flat and run
 the own measurement scripts, all on the same layout. Coordinates are in um
-from the die's southwest corner.
+from the die's southwest corner. Section Release 1.1 gives what release 1.1
+changes, with the figures of its own run.
+
+
+Release 1.1
+-----------
+
+Release 1.1 replaces the layout of release 1.0 with the same top after a
+functional ECO of its register file (Greenfinch-CPR release 1.1 change). The
+outline, the pins and their order, the partitions, the SRAMs, the clock pins
+and the supply straps are those of 1.0, and no 1.0 cell has moved, so
+everything in this guide holds for 1.1 except what this section says. Take
+1.1's views from ``make handoff-eco`` (``build/eco/handoff``), not 1.0's.
+
+* Software: ERROR reads cleared from the first ``axi_clk`` edge after the
+  clear, and ERROR[11:8] is LOCK_LOST (Greenfinch-CPR interface, Register
+  map). A driver that polled ERROR twice after a clear to see it cleared may
+  now poll once.
+* Scan: chains 20 and 22 are longer and change polarity (section Scan). A
+  tester program made for 1.0 must be generated again.
+* Timing: the figures of the ports and clocks in this guide are 1.0's; the
+  table below gives 1.1's where they moved.
+
+The figures of 1.1 stand in its run record (run m5-eco).
 
 
 Outline and pins
@@ -162,7 +185,11 @@ and every walk-off 0, and needs no write if that suits you.
    marker missing or the lanes' skew beyond the deskew range of
    +/-(``EB_DEPTH``/2 - 1) cycles. Rounds repeat on every marker, so a lane
    that slips is realigned at its next one; CMD bit 1 (REALIGN) drops an
-   open round and starts a new one.
+   open round and starts a new one. In release 1.1, ERROR also holds
+   LOCK_LOST in bits [11:8]: a bit a lane, set when that enabled lane lost
+   its lock at any time since you last cleared it, even if it locked again
+   before you read STATUS. Write ERROR with both low byte strobes to clear
+   all its bits at once, or with one strobe to clear that byte's bits only.
 
 To change the master, write MASTER, the walk-offs behind the new master and
 the delays that follow from them, then APPLY once: the new master continues
@@ -265,17 +292,18 @@ flops. Only the reset synchronizers' flops, four in the top and four in each
 partition, are outside the chains. The kit's scan flops have an inverted
 output only, so a chain of odd length returns its data inverted.
 
-.. table:: Scan chains (run m4-signoff, scan flush of the routed netlists)
+.. table:: Scan chains (1.0: run m4-signoff; 1.1: the chain list that the ECO writes; scan flush of the routed netlists)
 
-   =============================  ==============================  =====  =========
-   Chains                         Clock                           Flops  Inverting
-   =============================  ==============================  =====  =========
-   0, 5, 10, 15                   ``lane_clk0`` to ``lane_clk3``  1,036  no
-   1, 6, 11, 16 and 3, 8, 13, 18  ``core_clk``                    628    no
-   2, 7, 12, 17 and 4, 9, 14, 19  ``core_clk``                    629    yes
-   20, 21                         ``core_clk``                    1,091  yes
-   22                             ``axi_clk``                     162    no
-   =============================  ==============================  =====  =========
+   =============================  ==============================  ===========  =========  ===========  =========
+   Chains                         Clock                           1.0 flops    Inverting  1.1 flops    Inverting
+   =============================  ==============================  ===========  =========  ===========  =========
+   0, 5, 10, 15                   ``lane_clk0`` to ``lane_clk3``  1,036        no         1,036        no
+   1, 6, 11, 16 and 3, 8, 13, 18  ``core_clk``                    628          no         628          no
+   2, 7, 12, 17 and 4, 9, 14, 19  ``core_clk``                    629          yes        629          yes
+   20                             ``core_clk``                    1,091        yes        1,104        no
+   21                             ``core_clk``                    1,091        yes        1,091        yes
+   22                             ``axi_clk``                     162          no         171          yes
+   =============================  ==============================  ===========  =========  ===========  =========
 
 Shift with ``scan_en`` and ``test_mode`` at 1, ``rst_n`` high and all six
 clocks at the shift rate with their edges aligned; each chain is timed

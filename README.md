@@ -7,19 +7,32 @@ four symbols per subcarrier per 1.0 GHz core cycle), in ASAP7. The top
 delay lines of two `fakeregfile_64x64` SRAMs each, the master phase broadcast,
 the deskew coordinator and an AXI4-Lite register file, in an L-shaped outline.
 
-![cpr_top routed, run m4-signoff](runs/m4/cpr_top_routing.png)
+![cpr_top 1.1 routed, run m5-eco](runs/m5/cpr_top_eco_routing.png)
 
-Release 1.0 (tag `v1.0`). One `make signoff` from a clean checkout of commit
-1972efd (run m4-signoff) gives SIGNOFF PASS for the partition `cpr_subc` and
-for the top `cpr_top` (34 checks each), and flat timing and every own
-measurement script pass: the summary ends MAKE SIGNOFF PASS
-(`runs/m4/summary.txt`). On that build, `make release` passes both levels at
-the release bars under the locked limits (run m4-release), `make handoff`
-builds the hand-off views and their checks pass (run m4-handoff), and the
-gate-level deskew simulation of the routed netlists passes every case and
-fails its bad case (run m4-gatesim2). The commits after 1972efd change
-records and documents only. The record of the milestone is
-`runs/m4_release.rst`.
+Two releases stand in this repository. A fresh clone holds no tag, so each is
+named by its commit.
+
+| Release | Commit | Built by | Runs | State |
+|---|---|---|---|---|
+| 1.0 | 1972efd | `make signoff` from a clean checkout | m4-signoff, m4-release, m4-handoff, m4-gatesim2 | signed off |
+| 1.1 | 04997fe (layout), run m5-eco | `make eco` on the 1.0 build | m5-eco | not signed off |
+
+Release 1.0: one `make signoff` from a clean checkout of commit 1972efd (run
+m4-signoff) gives SIGNOFF PASS for the partition `cpr_subc` and for the top
+`cpr_top` (34 checks each), and flat timing and every own measurement script
+pass (`runs/m4/summary.txt`). On that build, `make release` passes both
+levels at the release bars under the locked limits (run m4-release), `make
+handoff` builds the hand-off views and their checks pass (run m4-handoff),
+and the gate-level deskew simulation of the routed netlists passes every case
+and fails its bad case (run m4-gatesim2). Its record is `runs/m4_release.rst`.
+
+Release 1.1 is a functional ECO on 1.0's routed top (Greenfinch-CPR release
+1.1 change, `doc/eco.rst`): a read of ERROR one `axi_clk` edge after a clear
+returns the bits cleared, and ERROR[11:8] holds LOCK_LOST, a sticky bit a
+lane. The 1.0 RTL and scripts are unchanged; the RTL and bench change are
+patches in `eco/`, and `make eco` applies them to a copy, edits the released
+routed top by script and signs it off with `signoff/cpr_top_eco.toml`.
+Run m5-eco made the changed layout in the build of run m4-signoff; its route and sign-off are recorded in `runs/m5_release_1_1.rst`, and 1.1 is not signed off. Its record is `runs/m5_release_1_1.rst`.
 
 ## Targets and measured results
 
@@ -57,15 +70,22 @@ The test command, which `.ci/run` calls:
     make test
 
 It runs the model's pointer-code check, `signoff run` with
-`--only lock,design,bench,coverage,mutants` at both levels, the partition flow
-through global placement with its checks (and their failing case), the
-floorplan check's failing case, every own measurement script on its failing
-case (`make -C flow checks-bad`), and `signoff run --early` at both levels.
-It takes about 15 minutes.
+`--only lock,design,bench,coverage,mutants` at both levels and on release
+1.1's configuration (after `make -C flow eco-source` applies the patches),
+the partition flow through global placement with its checks (and their
+failing case), the floorplan check's failing case, every own measurement
+script on its failing case (`make -C flow checks-bad`), `signoff run
+--early` at both levels, the start check of `make eco` on its failing case
+(`make -C flow eco-start-bad`), and release 1.1's bench scenarios on the 1.0
+RTL, where each must fail (`make -C flow eco-bench-on-1-0`). It takes
+about 35 minutes.
 
 | Command | Does |
 |---|---|
-| `make signoff` | both levels from an empty build to GDS, both sign-off runs (`--record`), flat timing, every own script, and one summary table; exits non-zero on any miss (about 100 minutes on 8 threads) |
+| `make signoff` | release 1.0: both levels from an empty build to GDS, both sign-off runs (`--record`), flat timing, every own script, and one summary table; exits non-zero on any miss (3 hours 45 minutes on 8 threads in run m4-signoff) |
+| `make eco` | release 1.1 on that build: the start check against `runs/release_1_0.sha256`, the patched copy and its synthesis, the ECO stages, `signoff run signoff/cpr_top_eco.toml`, flat timing and the own scripts on the changed top, and a summary in `build/eco/run/summary.txt` |
+| `make handoff-eco` | the hand-off views of the changed top in `build/eco/handoff`, and their checks |
+| `make -C flow gatesim-eco` | gate-level deskew simulation of the changed top's netlist |
 | `make release` | both levels' sign-off at the release bars on that build, against the committed record |
 | `make handoff` | the hand-off views of that build in `build/handoff`, and their checks |
 | `make -C flow gatesim-deskew` | gate-level deskew simulation of the routed netlists |
@@ -80,7 +100,8 @@ Tools: the installed `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs the design off), Yosys with `read_slang`, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout and its Python module, Python 3
 with NumPy, and the ASAP7 platform of the installed OpenROAD flow scripts,
-used in place. `.ci/run` installs `xvfb` for the layout pictures.
+used in place. `.ci/run` installs `xvfb` for the layout pictures and `patch`
+where either is missing.
 
 ## Documents
 
@@ -107,7 +128,11 @@ PRIME at the priming fill or the next, a fault that the gate-level deskew
 simulation found on the signed-off netlists (Greenfinch-CPR gate-level
 deskew simulation, Results). The fix went into `rtl/` with a full rebuild
 from an empty build, not as an ECO patch on a frozen database; the ports
-and the outline are unchanged. The outline that 58% partition utilization gives (Greenfinch-CPR top
+and the outline are unchanged. Release 1.1 leaves `rtl/` as release 1.0
+has it: its change to the register file is the patch in `eco/`, which
+`make eco` applies to a copy.
+
+The outline that 58% partition utilization gives (Greenfinch-CPR top
 floorplan, Arithmetic):
 
 | Item | Value |
@@ -138,32 +163,47 @@ Closed:
 - Milestone 4: the gate-level deskew simulation of the routed netlists
   passes every case at SS and FF delays and fails its bad case (run
   m4-gatesim2), after the buffer priming fix; the hand-off views and their
-  checks pass (run m4-handoff); the integration guide, the outcomes of
-  colliding requests in the interface, and the specification's floorplan
-  and clocking figures from run m4-signoff; release 1.0, tag `v1.0`.
+  checks pass (run m4-handoff); release 1.0 at commit 1972efd.
+- Release 1.1 work: the change specified in the interface and the
+  specification and reviewed before the patch (review rows E1 to E5 and P1
+  to P6); the patches in `eco/`; the seven new scenarios, which fail on the
+  1.0 RTL and pass on 1.1, with coverage of 99.5% lines and 96.3% branches and
+  mutants of 96.7% (all) and 95% (control) on the ECO configuration, in CI;
+  the release's checksums and `make eco`'s start check with its failing case
+  in CI; the cause of the top's run-to-run difference (run m5-cts).
 
 Open:
 
-- No sign-off item is pending, so there is no `signoff/pending` or
-  `tb/pending` file.
+- Release 1.1 is not signed off: no sign-off run of `cpr_top_eco` has passed
+  (`signoff/pending`), and its hand-off views and gate-level deskew simulation
+  on the changed netlist have not passed.
+- The ECO's route is the full reroute in the released guides, so
+  `nets_rerouted` is far over its goal of 300: three incremental tries
+  (m5-eco-try1 to m5-eco-try3) ended with 148 to 201 markers near the new
+  cells that the router did not move.
+- The top's stage 7 does not repeat: from one placed database it gives
+  either of two clock-tree databases (run m5-cts), since the tool's
+  mirroring step orders its nets by their addresses. A clean rebuild of
+  release 1.0 (run m5-rebuild) gave the other one twice, so it cannot match
+  the release's checksums, and `make eco` stops there as it must. Release
+  1.1 was therefore made in the build of run m4-signoff, not in a clean
+  checkout with an empty build. A deterministic stage 7 (without the
+  mirroring, or with address randomization off) changes the layout and needs
+  a release 1.0.1 first, which has not been made.
+- With the 1.0 lock detector a single block with a large phase error drops
+  the lock, so in the benches' traffic LOCK_LOST sets on every lane (14 to 33
+  losses a run). A loss that a master change's load causes, and a clear of
+  EB_ERR or DSK_ERR meeting a new event, are not shown by a test; the
+  scenarios' own limits are listed in the test plan.
 - `EB_DEPTH` is 8, the smallest allowed, and the partition is 4,168 logic
   cells (17%) over its 24,000-cell estimate: the eight rotators' 32
   multipliers are about half of it. Function is kept as specified.
-- Two top mutants survive (22 and 97), each listed with its reason in the
-  test plan.
-- The top does not repeat exactly from one run to the next: with the same
-  placed and clock-tree database, the first global route of stage 8.1 gave
-  different via counts in two runs at 8 threads (runs m4-try2 and m4-try3),
-  and the routed tops then differ (top setup +13.7 ps in m4-signoff, +15.4
-  ps in m4-try3). The partition repeats byte for byte. The cause is not
-  found.
-- The ECO stage now routes every net of the top again (35 minutes a round),
-  since an incremental detailed route stopped on DRT-1231 (runs m4-try1 and
-  m4-try2).
-- The sign-off runs of record ran in a clean clone outside the project
-  tree, where `signoff` finds no locked limits to compare (lock: not
-  applicable); `make release` (run m4-release) ran in the project tree,
-  where it compares them.
+- Two top mutants survive (22 and 97) in 1.0 and in 1.1, each listed with
+  its reason in the test plan.
+- The sign-off runs of both releases ran in clones outside the project tree,
+  where `signoff` finds no locked limits to compare (lock: not applicable);
+  `make release` (run m4-release) and the function checks of
+  `cpr_top_eco` in the project tree compare them and pass.
 - Known function limits: pull-in only +/-2 MHz with shift gains; false lock
   near 28 deg with hard decisions; buffer RUN margin one lane cycle at depth
   8. Weaknesses that the top scenarios found are listed in the test plan.
