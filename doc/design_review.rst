@@ -259,7 +259,7 @@ P6. The E rows are the findings that shaped the plan.
      - LOCK_LOST at [11:8], all in byte 1, whose read mux bits have 235 ps
        or more of slack in 1.0.
      - top bench ``error_strobes``; sign-off of ``cpr_top_eco``
-     - open
+     - closed: ``error_lock`` in run m5-function at b266b64
    * - E3
      - A read of ERROR accepted at W+1 or W+2 after a clear at W returned
        the bits from before the clear, since the clear acts in ``core_clk``
@@ -268,7 +268,7 @@ P6. The E rows are the findings that shaped the plan.
      - The copy is taken through the mask of the clear that is written or
        pending.
      - top bench ``error_clear_read``; fails on the 1.0 RTL
-     - open
+     - closed: ``error_lock`` in run m5-function at b266b64
    * - E4
      - An ECO has value only on the database that was handed over; one made
        on a rebuilt top that differs from it changes an unknown layout.
@@ -276,7 +276,7 @@ P6. The E rows are the findings that shaped the plan.
      - ``make eco`` rebuilds the 1.0 database and stops when the routed DEF
        or netlist of either level differs from the release's checksums.
      - ``eco-start``; its failing case ``eco-start-bad`` in CI
-     - open
+     - closed: ``eco-start`` in the ECO runs, ``eco-start-bad`` in CI
    * - E5
      - A reset of one domain alone could leave the lock history set while
        LOCK_LOST is cleared, and flag a loss of a lock from before the reset.
@@ -284,7 +284,7 @@ P6. The E rows are the findings that shaped the plan.
      - None is needed: ``rst_n`` is the only reset pin and resets every
        domain together; the lock history resets with LOCK_LOST.
      - top bench ``lock_reset``
-     - open
+     - closed: ``error_lock`` in run m5-function at b266b64
    * - P1
      - Chains 20 and 22 grow by 13 and 9 flops, odd counts, so both change
        polarity; a tester program built from 1.0's chain table miscompares
@@ -307,7 +307,7 @@ P6. The E rows are the findings that shaped the plan.
      - low
      - Written in the plan: a fallback run stands in ``signoff/pending``.
      - goals of ``cpr_top_eco``
-     - open
+     - closed in the plan; the miss stands in ``signoff/pending``
    * - P4
      - Sign-off counts only cells with signal pins, so fill removed under
        new cells counts 0, and a ``cells_removed`` goal of 200 would pass the
@@ -316,7 +316,7 @@ P6. The E rows are the findings that shaped the plan.
      - ``cells_removed`` goal 0, ``cells_added`` 130; fill is left out of
        both bases.
      - goals of ``cpr_top_eco``
-     - open
+     - closed in the plan
    * - P5
      - Two ERROR rules disagreed on an event sampled at or before the edge
        of a clear: the event rule read it set at W+1, the clear rule cleared
@@ -325,7 +325,7 @@ P6. The E rows are the findings that shaped the plan.
      - The event rule holds until a clear acts, and an event sampled at W
        is named among those cleared.
      - top bench ``error_clear_meets``
-     - open
+     - closed: ``error_lock`` in run m5-function at b266b64
    * - P6
      - The specification tied LOCK_LOST to reads of STATUS, which do not
        touch it.
@@ -333,4 +333,4 @@ P6. The E rows are the findings that shaped the plan.
      - Reworded: any fall of an enabled lane's lock since the bit was last
        cleared.
      - top bench ``lock_between_reads``
-     - open
+     - closed: ``error_lock`` in run m5-function at b266b64

@@ -136,3 +136,60 @@ default (``ECO_ROUTE = full`` in ``flow/eco.mk``): every signal net is routed
 again in the guides of the incremental global route, as release 1.0's own
 ECO stage does. That misses the ``nets_rerouted`` goal, which stands in
 ``signoff/pending`` with its figure.
+
+
+Run m5-eco
+----------
+
+Run m5-eco made the changed top in the build of run m4-signoff, in that run's
+clone checked out at the ECO's commits. The start check matched all four
+sums, and the edit wrote the same report as in the project tree.
+
+.. table:: The edit (run m5-eco, ``E1_edit.txt``)
+
+   ===================================================  ======================
+   Item                                                 Count
+   ===================================================  ======================
+   cells added (22 flops, 60 gates, 4 hold buffers)     86
+   fill cells taken out under them                      128
+   fill cells placed again in the gaps                  175
+   nets created                                         86
+   1.0 nets whose pins changed                          61
+   chain 20 / chain 22 after the splices                1,104 / 171 flops
+   ===================================================  ======================
+
+The full reroute in the incremental guides fell from 5,648 markers after its
+first iteration to 2 and ended there:
+
+::
+
+   violation type: Short
+           srcs: inst:u_sc1 net:net2564
+           bbox = (67.9570, 134.5920) - (68.0750, 134.6240) on Layer M6
+
+``net2564`` is the core reset, driven at (110, 88) um; the edit placed the
+lock history gates of lanes 0 and 1 beside the partitions' ``sts_lock`` pins,
+so the net now crosses ``u_sc1``, and the router dropped a V6 via onto the
+partition's M6. The marker round that followed stopped on DRT-1231 at
+``bci_freq[48]_reg/SE``, the pin that stopped release 1.0's first ECO try,
+cleared that cell's nets and routed again; it had not ended when the session
+ran out. Placing the new cells by standard-cell pins alone, next to the
+register file, would keep the reset net off the partitions; that change has
+not been made or run.
+
+
+What was not run or did not pass
+--------------------------------
+
+* Release 1.1 has no routed database without markers, so stage 9, the sign-off
+  run of ``cpr_top_eco``, flat timing and the own checks of the changed top
+  (scan flush of chains 20 and 22 included), ``make handoff-eco`` and the
+  gate-level deskew simulation on the changed netlist were not run. 1.1 is
+  not signed off.
+* The edit's hold screen used placement estimates; no extracted timing of the
+  new paths exists.
+* The ERROR clear's effect on EB_ERR and DSK_ERR when a new event meets it,
+  and a loss of lock caused by a master change's load, are not shown by a
+  test (test plan).
+* The clean rebuild of release 1.0 (run m5-rebuild) did not reach its
+  checksums; a deterministic stage 7 needs a release 1.0.1.

@@ -38,3 +38,6 @@ m5-rebuild,2026-12-23,6d54ba6,cpr_top+cpr_subc,make signoff (clean clone; empty 
 m5-eco-try1,2026-12-23,c7254dc (project tree),cpr_top,make -C flow eco-edit eco-route on release 1.0's routed top (build of run m4-signoff),ECO route (stopped),,,,,148 markers,,edit 82 cells and 4 hold buffers; route pass 1 stopped on DRT-1231 at out2_data[103]_reg/SI; pass 2 ended with 148 markers (M2 shorts between 1.0 wires laid over fill and the new cells) unchanged for 56 iterations; route stage changed to send marker nets back with new guides
 m5-eco-try2,2026-12-23,90e4217,cpr_top,make -C flow eco-final in the build of run m4-signoff (start check passed),ECO route (stopped),,,,,148 markers,,route pass 1 stopped on DRT-1231 at out2_data[103]_reg/SI; pass 2 and pass 3 (88 marker nets cleared with new guides) both ended with the same 148 markers near the new cells; the edit had sent only rewired nets to the router, so nets that new cells tap (resets, scan enables, register outputs) kept wires that never reached the new pins; stopped
 m5-eco-try3,2026-12-23,6e12554,cpr_top,make -C flow eco-final in the build of run m4-signoff (start check passed),ECO route (stopped),,,,,201 markers,,edit sends 147 nets (86 new and 61 whose pins changed); route pass 1 stopped on DRT-1231 at out2_data[103]_reg/SI again; pass 2 fell from 1854 markers to 201 by iteration 6 and stayed there (M2 shorts and spacing near the new cells; 16 shorts on M6); stopped at iteration 16; the full reroute in the incremental guides made the default
+m5-function,2026-12-23,b266b64 (patches as committed),cpr_top_eco,signoff run signoff/cpr_top_eco.toml --only lock design bench coverage mutants -j 6 on the patched copy,function checks,,,,,,,PASS: 12 bench runs with error_lock; coverage 99.5% lines 96.3% branches; mutants 96.7% all 95% control (survivors 22 and 97 as in 1.0); eco-bench-on-1-0: all seven scenarios fail on the 1.0 RTL and pass on 1.1
+m5-eco,2026-12-23,899d5bc to 04997fe,cpr_top,make -C flow eco-final in the build of run m4-signoff (start check passed; route stage in sessions),ECO route (not finished in the session),,,,,2 markers after the full reroute,,edit 86 cells (82 and 4 hold buffers) 147 nets to the router; full reroute in the incremental guides ended with 2 markers (core reset net2564 V6 via on u_sc1's M6 on its way to the lock history gates placed by u_sc0); marker round stopped on DRT-1231 at bci_freq[48]_reg/SE and routed again; stage 9 and sign-off of 1.1 not reached
+m5-ci,2026-12-23,6e12554,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,rc 0 in 35 minutes: function checks of cpr_subc cpr_top and cpr_top_eco; eco-start-bad; eco-bench-on-1-0
