@@ -7,7 +7,7 @@ four symbols per subcarrier per 1.0 GHz core cycle), in ASAP7. The top
 delay lines of two `fakeregfile_64x64` SRAMs each, the master phase broadcast,
 the deskew coordinator and an AXI4-Lite register file, in an L-shaped outline.
 
-![cpr_top 1.1 routed, run m5-eco](runs/m5/cpr_top_eco_routing.png)
+![cpr_top routed, release 1.0, run m4-signoff](runs/m4/cpr_top_routing.png)
 
 Two releases stand in this repository. A fresh clone holds no tag, so each is
 named by its commit.
@@ -15,7 +15,7 @@ named by its commit.
 | Release | Commit | Built by | Runs | State |
 |---|---|---|---|---|
 | 1.0 | 1972efd | `make signoff` from a clean checkout | m4-signoff, m4-release, m4-handoff, m4-gatesim2 | signed off |
-| 1.1 | 04997fe (layout), run m5-eco | `make eco` on the 1.0 build | m5-eco | not signed off |
+| 1.1 | not released (ECO scripts at 04997fe) | `make eco` on the 1.0 build | m5-function, m5-eco (route not finished) | not signed off |
 
 Release 1.0: one `make signoff` from a clean checkout of commit 1972efd (run
 m4-signoff) gives SIGNOFF PASS for the partition `cpr_subc` and for the top
@@ -32,7 +32,10 @@ returns the bits cleared, and ERROR[11:8] holds LOCK_LOST, a sticky bit a
 lane. The 1.0 RTL and scripts are unchanged; the RTL and bench change are
 patches in `eco/`, and `make eco` applies them to a copy, edits the released
 routed top by script and signs it off with `signoff/cpr_top_eco.toml`.
-Run m5-eco made the changed layout in the build of run m4-signoff; its route and sign-off are recorded in `runs/m5_release_1_1.rst`, and 1.1 is not signed off. Its record is `runs/m5_release_1_1.rst`.
+Its function checks pass on the patched copy (run m5-function). Run m5-eco
+edited the released top in the build of run m4-signoff, but its route has
+not yet ended without markers, so 1.1 has no final layout and is not signed
+off. Its record is `runs/m5_release_1_1.rst`.
 
 ## Targets and measured results
 
