@@ -172,8 +172,11 @@ lock history gates of lanes 0 and 1 beside the partitions' ``sts_lock`` pins,
 so the net now crosses ``u_sc1``, and the router dropped a V6 via onto the
 partition's M6. The marker round that followed stopped on DRT-1231 at
 ``bci_freq[48]_reg/SE``, the pin that stopped release 1.0's first ECO try,
-cleared that cell's nets and routed again; it had not ended when the session
-ran out. Placing the new cells by standard-cell pins alone, next to the
+cleared that cell's nets and routed again (423 markers after the first
+iteration, 74 after the second), then stopped on DRT-1231 at
+``out2_data[103]_reg/SI`` and routed again; it had not ended when the
+session ran out. Each stop costs a pass of 10 to 15 minutes, since every
+pass starts over the whole die. Placing the new cells by standard-cell pins alone, next to the
 register file, would keep the reset net off the partitions; that change has
 not been made or run.
 
