@@ -19,12 +19,15 @@ changes, with the figures of its own run.
 Release 1.1
 -----------
 
-Release 1.1 replaces the layout of release 1.0 with the same top after a
-functional ECO of its register file (Greenfinch-CPR release 1.1 change). The
+Release 1.1 will replace the layout of release 1.0 with the same top after
+a functional ECO of its register file (Greenfinch-CPR release 1.1 change).
+It is not signed off yet, and until it is, release 1.0's views are the ones
+to integrate. The
 outline, the pins and their order, the partitions, the SRAMs, the clock pins
 and the supply straps are those of 1.0, and no 1.0 cell has moved, so
 everything in this guide holds for 1.1 except what this section says. Take
-1.1's views from ``make handoff-eco`` (``build/eco/handoff``), not 1.0's.
+1.1's views from ``make handoff-eco`` (``build/eco/handoff``) once it is
+signed off.
 
 * Software: ERROR reads cleared from the first ``axi_clk`` edge after the
   clear, and ERROR[11:8] is LOCK_LOST (Greenfinch-CPR interface, Register
