@@ -22,12 +22,11 @@ Release 1.1
 Release 1.1 will replace the layout of release 1.0 with the same top after
 a functional ECO of its register file (Greenfinch-CPR release 1.1 change).
 It is not signed off yet, and until it is, release 1.0's views are the ones
-to integrate. The
-outline, the pins and their order, the partitions, the SRAMs, the clock pins
-and the supply straps are those of 1.0, and no 1.0 cell has moved, so
-everything in this guide holds for 1.1 except what this section says. Take
-1.1's views from ``make handoff-eco`` (``build/eco/handoff``) once it is
-signed off.
+to integrate. The outline, the pins and their order, the partitions, the
+SRAMs, the clock pins and the supply straps stay those of 1.0, and the edit
+moves no 1.0 cell, so everything in this guide holds for 1.1 except what
+this section says. Take 1.1's views from ``make handoff-eco``
+(``build/eco/handoff``) once it is signed off.
 
 * Software: ERROR reads cleared from the first ``axi_clk`` edge after the
   clear, and ERROR[11:8] is LOCK_LOST (Greenfinch-CPR interface, Register
@@ -35,10 +34,9 @@ signed off.
   now poll once.
 * Scan: chains 20 and 22 are longer and change polarity (section Scan). A
   tester program made for 1.0 must be generated again.
-* Timing: the figures of the ports and clocks in this guide are 1.0's; the
-  table below gives 1.1's where they moved.
-
-The figures of 1.1 stand in its run record (run m5-eco).
+* Timing: the figures of the ports and clocks in this guide are 1.0's. The
+  ECO routes every signal net again, so 1.1's own figures come from its
+  sign-off run, which has not been made yet (run record of run m5-eco).
 
 
 Outline and pins
