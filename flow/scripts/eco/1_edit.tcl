@@ -308,10 +308,13 @@ for {set k 0} {$k < 4} {incr k} {
 puts "edit: [llength $added_cells] cells and [llength $new_nets] nets created"
 
 # Placement
-# Each new cell goes where its connections pull it: the mean of the pins it
-# meets on nets of at most 20 pins, new cells starting at the centre of the
-# ERROR copy. No 1.0 cell moves: all are locked while the detailed placer
-# legalizes the new ones into free sites.
+# Each new cell goes where its connections pull it: the mean of the
+# standard-cell pins it meets on nets of at most 20 pins, new cells starting
+# at the centre of the ERROR copy. No 1.0 cell moves: all are locked while
+# the detailed placer legalizes the new ones into free sites.
+# Pins of partitions and SRAMs do not pull. Counted at their block's
+# centre, the lock gates of lanes 0 and 1 went beside the partitions, and the
+# core reset, routed out to them, put a V6 via on u_sc1's M6 (run m5-eco).
 proc location_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -339,6 +342,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
+        if {[[$other_inst getMaster] isBlock]} continue
         set name [$other_inst getName]
         if {[dict exists $target $name]} {
           lassign [dict get $target $name] x y
