@@ -43,13 +43,15 @@ ECO_RUN = env $(TOP_ENV) DONT_USE="$(DONT_USE)" $(TOP_BACK_SETTINGS) OUT_DIR=$(E
   REPORT_DIR=$(ECO_TOP)/reports $(TOP_OPENROAD_RUN)
 ECO_LOGS := $(ECO_TOP)/logs
 
-# Routing of the ECO: incremental (the new and changed nets, DRT-1231 and
-# marker nets cleared and routed again) or full (every signal net again in
-# the incremental global route's guides, as release 1.0's ECO stage routes).
-# The default is full: three incremental tries (runs m5-eco-try1,
-# m5-eco-try2 and m5-eco-try3) each ended with 148 to 201 markers near the
-# new cells that no further iteration or cleared net moved.
-ECO_ROUTE ?= full
+# Routing of the ECO: incremental (the new nets, the 1.0 nets whose pins
+# changed or whose M1, V1 or M2 shapes cross a new cell; DRT-1231 and marker
+# nets cleared and routed again), with the full reroute (every signal net
+# again in the incremental global route's guides, as release 1.0's ECO stage
+# routes) as the fallback when markers stay. ECO_ROUTE = full takes the
+# fallback at once. Three incremental tries without the crossing nets
+# (runs m5-eco-try1 to m5-eco-try3) ended with 148 to 201 markers near the
+# new cells.
+ECO_ROUTE ?= incremental
 
 # Hold margin (ps) of the new and changed paths at the edit, on placement
 # estimates

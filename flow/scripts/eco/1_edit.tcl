@@ -676,6 +676,61 @@ global_connect
 set fill_added [expr {[llength [$block getInsts]] - $fill_before}]
 check_placement -verbose
 
+# 1.0 nets whose M1, V1 or M2 shapes cross a new cell
+# Their wires ran over fill, where a new cell's pins now stand; the router
+# keeps the wires of a net that it is not given, and shorts against them
+# stayed through every iteration (runs m5-eco-try1 to m5-eco-try3).
+proc boxes_meet {a b} {
+  lassign $a a_x0 a_y0 a_x1 a_y1
+  lassign $b b_x0 b_y0 b_x1 b_y1
+  return [expr {$a_x0 < $b_x1 && $b_x0 < $a_x1 && $a_y0 < $b_y1 && $b_y0 < $a_y1}]
+}
+
+# Bin the new cells by 5 um
+set bin_size [expr {5 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach box $new_boxes {
+  lassign $box x0 y0 x1 y1
+  for {set x [expr {$x0 / $bin_size}]} {$x <= $x1 / $bin_size} {incr x} {
+    for {set y [expr {$y0 / $bin_size}]} {$y <= $y1 / $bin_size} {incr y} {
+      dict lappend bins $x,$y $box
+    }
+  }
+}
+
+proc crosses_new_cell {net} {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia] && [$shape getTechVia] ne "NULL"} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } elseif {[$shape isVia]} {
+        set layer [[[$shape getVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 V1 M2}} continue
+      set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      lassign $shape_box x0 y0 x1 y1
+      for {set x [expr {$x0 / $::bin_size}]} {$x <= $x1 / $::bin_size} {incr x} {
+        for {set y [expr {$y0 / $::bin_size}]} {$y <= $y1 / $::bin_size} {incr y} {
+          if {![dict exists $::bins $x,$y]} continue
+          foreach cell_box [dict get $::bins $x,$y] {
+            if {[boxes_meet $shape_box $cell_box]} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Report and database
 set cell_lines {}
 foreach inst $added_cells {
@@ -701,19 +756,29 @@ foreach net [$block getNets] {
   }
 }
 set changed_names [lsort $changed_names]
+set crossing_names {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getName] in $changed_names} continue
+  if {[crosses_new_cell $net]} {
+    lappend crossing_names [$net getName]
+  }
+}
+puts "edit: [llength $crossing_names] other 1.0 nets cross a new cell on M1, V1 or M2"
 set lines [list "Release 1.1 edit of [file tail $::env(ECO_START)]" "" \
   "cells added: [llength $added_cells] (new fill aside)" \
   "fill cells taken out under new cells: [llength $fill_removed]; fill cells added in what they left: $fill_added" \
-  "nets created: [llength $new_names]; 1.0 nets whose pins changed: [llength $changed_names]" "" \
+  "nets created: [llength $new_names]; 1.0 nets whose pins changed: [llength $changed_names]" \
+  "other 1.0 nets whose M1, V1 or M2 shapes cross a new cell: [llength $crossing_names]" "" \
   "hold buffers: [llength $hold_buffers]" "" \
   "Cells" {*}$cell_lines "" "Clock leaves" {*}$clock_lines "" "Scan" {*}$chain_lines "" \
   "New and changed paths, placement estimates (setup SS, hold FF, mode func)" {*}$timing_lines "" \
   "1.0 nets whose pins changed" {*}$changed_names]
 write_report E1_edit.txt [join $lines "\n"]
 
-# Nets for the router: the new ones and those whose pins changed
+# Nets for the router: new, changed pins, crossing a new cell
 set handle [open [stage_path E1_edit_nets.txt] w]
-puts $handle [join [lsort -unique [concat $new_names $changed_names]] "\n"]
+puts $handle [join [lsort -unique [concat $new_names $changed_names $crossing_names]] "\n"]
 close $handle
 
 set problems [check_supplies]

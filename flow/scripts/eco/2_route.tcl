@@ -136,8 +136,10 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   }
 
   # Clean, or the markers' nets again with new guides
+  # A pass that leaves as many markers as the one before ends the tries.
+  set previous $markers
   set markers [marker_count $report]
-  if {$markers == 0 || $attempt == 5} {
+  if {$markers == 0 || $attempt == 5 || ($previous > 0 && $markers >= $previous)} {
     lappend passes "pass $attempt: $markers markers"
     break
   }
