@@ -5,7 +5,7 @@ Two testbenches check the RTL against vectors from the reference model
 (``model/``): ``cpr_subc_tb`` for the partition and ``cpr_top_tb`` for the
 block. Each run is one scenario, chosen by ``+test=NAME``, and ends with
 BENCH PASS or BENCH FAIL. The one exception is ``error_lock`` of release 1.1,
-which runs seven scenarios in turn, each of which you can also run alone by
+which runs nine scenarios in turn, each of which you can also run alone by
 its own name. Every run has a watchdog. All runs of one bench take less than
 40 s together.
 
@@ -251,8 +251,10 @@ where the top bench shows it.
        ports)
    * - ERROR: a clear and a new event on the same bit in one cycle
      - ``error_clear_meets`` (release 1.1) for LOCK_LOST, with the loss
-       sampled at W, between W and W+1, at W+1 and between W+1 and W+2; not
-       shown for EB_ERR and DSK_ERR, whose events are not seen at the ports
+       sampled at W, between W and W+1, at W+1 and between W+1 and W+2, and
+       ``error_meets_eb`` (release 1.1) for EB_ERR, with a buffer error
+       sampled at the same four edges; not shown for DSK_ERR, whose event is
+       not seen at the ports
    * - an ERROR clear and a read of ERROR accepted one ``axi_clk`` edge later
      - ``error_clear_read`` (release 1.1): reads at W, W+1 and W+2 for
        EB_ERR, DSK_ERR and LOCK_LOST
@@ -348,7 +350,9 @@ three core edges before R, less a clear written one or two ``axi_clk`` edges
 before R, which is what the access rules give (Greenfinch-CPR interface,
 Access rules). STATUS.LOCK must be ``sts_lock`` of three core edges before R.
 Bits [7:5] and [31:12] of ERROR must read 0. EB_ERR and DSK_ERR events are
-not seen at the ports, so each scenario checks those bits itself.
+not seen at the ports, so each scenario checks those bits itself. The monitor
+also notes each lane's first output word with valid low after a valid one,
+from which ``error_meets_eb`` places its buffer errors.
 
 The traffic runs lose lock often, because their noise takes single blocks
 outside the window. The monitor sees 14 to 33 losses a run, and LOCK_LOST
@@ -369,6 +373,20 @@ for every lane to lock, and measures the cycles from a kick to its output
 word: 17 on lane 0 and 26 on the others. The timed scenarios place their
 kicks by that count, and each checks that the loss was sampled at the core
 edge it aimed at.
+
+``lock_master_loss`` loses a lock without a kick. Lane 2 sends, in place of
+its zero words, eight 16QAM points turned by a phase that rises by 640 LSB of
+2^24 a word; their error sum is 640 sin(e) for a phase error e. As a slave
+with KR = 2 the lane follows the ramp with error sums of 0 to 32; as the
+master, with KP and KI at 15, it falls behind it.
+
+``error_meets_eb`` sets EB_ERR by stopping lane clock 2: the buffer runs dry,
+pulses its error once and stops reading. The first word that it does not
+read leaves the top's output register with valid low D_k + tap_k + 8 core
+edges after the pulse (the count of ``reset_pulse``), and the register file
+samples the pulse one edge after it. With every lane word valid, the bench
+takes the edge that samples the error from that output word. It comes 8 core
+edges after the stop in every round.
 
 .. list-table:: Scenarios of ``error_lock``
    :header-rows: 1
@@ -413,11 +431,25 @@ edge it aimed at.
        sampled. The read of ERROR waiting at the release returns 0, a kick
        before lane 1 locks again sets nothing, LOCK_LOST stays 0 once every
        lane is locked again, and the first loss after that sets it.
+   * - ``error_meets_eb``
+     - A clear of EB_ERR[2] at W meets a buffer error of lane 2, from its
+       stopped clock, sampled d core edges after W, for d from 0 to 3. The
+       bit stays cleared for d of 0 and 1 and is set again for 2 and 3. The
+       read at W+1 returns it cleared in every case, and the read at W+3
+       already returns the new error.
+   * - ``lock_master_loss``
+     - Lane 2's phase ramps away from master 0's, and lane 2, a slave with
+       KR = 2, keeps its lock for 600 cycles. MASTER then changes to 2, whose
+       loop at KP and KI of 15 does not follow the ramp, and lane 2 loses its
+       lock about 280 cycles after the load; no other lane does. A read
+       accepted at the first ``axi_clk`` edge at which the access rules let
+       the loss show returns LOCK_LOST[2], and a read one edge earlier does
+       not, each in a round of its own from a reset.
 
 Checks on the 1.0 RTL
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make -C flow eco-bench-on-1-0`` shows that the seven scenarios test the
+``make -C flow eco-bench-on-1-0`` shows that the nine scenarios test the
 change. It builds the patched bench in Verilator twice, on the 1.0 RTL with
 only the bench patch applied (``build/eco/bench_on_1_0/copy``) and on the
 patched copy of ``make -C flow eco-source``. It runs each scenario alone on
@@ -425,10 +457,11 @@ both, prints each verdict, and passes only when every scenario fails on the
 1.0 RTL and passes on the 1.1 RTL. It takes about two minutes.
 
 On the 1.0 RTL ``error_clear_read`` fails at the read two ``axi_clk`` edges
-after the clear of EB_ERR[2], which still returns the bit. The other six fail
-at their first read that expects a LOCK_LOST bit, which release 1.0 does not
-have. Given ``ECO_BENCH_TESTS="axi lock_reset"`` the target fails, as it must,
-since ``axi`` passes on both RTLs.
+after the clear of EB_ERR[2], which still returns the bit, and
+``error_meets_eb`` at the read one edge after its clear, which still returns
+it. The other seven fail at their first read that expects a LOCK_LOST bit,
+which release 1.0 does not have. Given ``ECO_BENCH_TESTS="axi lock_reset"``
+the target fails, as it must, since ``axi`` passes on both RTLs.
 
 Mutants on the release 1.1 configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,15 +537,19 @@ Weaknesses found
   detector of release 1.0 drops the lock on a single block outside the
   window, which the scenarios' noise gives every few hundred cycles, so
   software that reads LOCK_LOST in traffic finds it set.
-* No scenario shows a loss of lock that a master change's load causes. With
-  zero words every error stays 0 through the load, and in traffic such a loss
-  cannot be told from one that the noise causes. ``lock_master_change`` shows
-  only that the change sets nothing by itself.
+* A loss of lock that a master change's load causes is shown only with a
+  phase ramp that lane 2 follows as a slave and not as the master
+  (``lock_master_loss``). With zero words every error stays 0 through the
+  load, and in traffic such a loss cannot be told from one that the noise
+  causes.
 * The ERROR monitor holds STATUS.LOCK to ``sts_lock`` of three core edges
   before the read, which the interface does not state. A change of the
   status copy's timing would fail every run that reads STATUS.
-* A clear of EB_ERR or DSK_ERR that meets a new event is not shown, since
-  the cycle of those events is not seen at the ports.
+* A clear of DSK_ERR that meets a new event is not shown, since the cycle of
+  a deskew error is not seen at the ports. ``error_meets_eb`` places its
+  buffer errors from the output word that the buffer does not read, which
+  holds only while every lane word is valid and the bench's count of the
+  path from the buffer to the output is right.
 
 Physical checks that wait for the routed design
 -----------------------------------------------

@@ -10,27 +10,61 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
    string  case_dir = "";
    real    period_ns = 1.0;
    bit     clocks_on = 1'b0;
-@@ -245,13 +246,18 @@
+@@ -245,13 +246,28 @@
    // a fraction of a picosecond per cycle. Lane word j is on the pins for
    // lane cycle lane_word0 + j, from the cycle that the scenario starts the
    // lanes in. Outside the vectors a lane sends zero words, valid as
 -  // pattern_valid, with one marker for each that marks_wanted asks for.
 +  // pattern_valid, with one marker for each that marks_wanted asks for, then
-+  // one kick word for each that kicks_wanted asks for.
++  // one kick word for each that kicks_wanted asks for; a lane that ramp_on
++  // names sends ramp words in place of the zero words.
    localparam int MaxPoints = 16;
    localparam int QuietEdges = 24;
    localparam logic [111:0] ProbeWord = {16{7'h55}};
 +  // The kick word has every instant at I = 1 and Q = 63, which gives an
 +  // error sum of 480 at phase 0, far outside the lock window of 64.
 +  localparam logic [111:0] KickWord = {8{7'd63, 7'd1}};
++  // A lane that ramp_on names sends, in place of the zero words, eight
++  // 16QAM points turned by a phase that rises by ramp_step (2^-24 turn) a
++  // lane word from lane cycle ramp_from on. Their error sum is 640 sin(e)
++  // for a phase error e.
++  localparam int RampI [8] = '{24, -24, 8, -8, 24, -24, 8, -8};
++  localparam int RampQ [8] = '{24, 8, -24, -8, -8, -24, 24, 8};
    bit [3:0] lane_stop = '0;
    bit [3:0] pattern_valid = '0;
    int       marks_wanted [4] = '{0, 0, 0, 0};
 +  int       kicks_wanted [4] = '{0, 0, 0, 0};
++  bit [3:0] ramp_on = '0;
++  int       ramp_from [4] = '{0, 0, 0, 0};
++  int       ramp_step [4] = '{0, 0, 0, 0};
    int       lane_word0 = 1 << 30;
    int       phase_points [4] = '{0, 0, 0, 0};
    int       point_word [4][MaxPoints];
-@@ -292,6 +298,7 @@
+@@ -273,6 +289,23 @@
+     return point_ps[k][phase_points[k]-1] / 1000.0;
+   endfunction
+ 
++  // The ramp word of lane k for lane cycle n
++  function automatic logic [111:0] ramp_word(input int k, input int n);
++    real turn;
++    real c;
++    real s;
++    logic [111:0] word;
++    turn = (n > ramp_from[k]) ? real'(n - ramp_from[k]) * real'(ramp_step[k]) / 16777216.0 : 0.0;
++    turn = turn - $floor(turn);
++    c = $cos(2.0 * 3.14159265358979 * turn);
++    s = $sin(2.0 * 3.14159265358979 * turn);
++    for (int j = 0; j < 8; j++) begin
++      word[14*j +: 7]     = 7'(int'(real'(RampI[j]) * c - real'(RampQ[j]) * s));
++      word[14*j + 7 +: 7] = 7'(int'(real'(RampI[j]) * s + real'(RampQ[j]) * c));
++    end
++    return word;
++  endfunction
++
+   // A lane edge is kept 20 ps off any core edge, where the order of two
+   // edges at one time would be the simulator's choice.
+   function automatic real lane_rise_ns(input int k, input int n);
+@@ -292,6 +325,7 @@
      int           cycle = -1;
      int           sent = -1;
      int           marks_sent = 0;
@@ -38,7 +72,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
  
      initial begin
        real rise;
-@@ -343,6 +350,11 @@
+@@ -343,6 +377,15 @@
          valid <= 1'b1;
          mark  <= 1'b1;
          marks_sent <= marks_sent + 1;
@@ -47,10 +81,14 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
 +        valid <= 1'b1;
 +        mark  <= 1'b0;
 +        kicks_sent <= kicks_sent + 1;
++      end else if (ramp_on[k]) begin
++        data  <= ramp_word(k, cycle);
++        valid <= pattern_valid[k];
++        mark  <= 1'b0;
        end else begin
          data  <= '0;
          valid <= pattern_valid[k];
-@@ -1200,6 +1212,213 @@
+@@ -1200,6 +1243,218 @@
               cycle, k, index, pulse_tap[k], lane_mem[k][index][112] ? "a data word" : "a gap word");
    endfunction
  
@@ -77,6 +115,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
 +  bit [3:0] lost_history [MonitorDepth];
 +  int       lock_count [4] = '{0, 0, 0, 0};
 +  int       big_error_cycle [4] = '{-1, -1, -1, -1};
++  int       valid_drop_cycle [4] = '{-1, -1, -1, -1};
 +  int       lock_event_cycle [4] = '{-1, -1, -1, -1};
 +  int       lock_events = 0;
 +  int       error_reads = 0;
@@ -127,6 +166,10 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
 +      word_small[now][k] = sum <= LockWindow && sum >= -LockWindow;
 +      if (word_valid[now][k] && !word_small[now][k]) begin
 +        big_error_cycle[k] = cycle;
++      end
++      // The first word with valid low after a valid one
++      if (!in_reset && !word_valid[now][k] && word_valid[previous][k]) begin
++        valid_drop_cycle[k] = cycle;
 +      end
 +    end
 +
@@ -264,7 +307,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
    // ------------------------------------------------------------ core-cycle checks
  
    bit       check_outputs = 1'b0;
-@@ -1213,6 +1432,8 @@
+@@ -1213,6 +1468,8 @@
      foreach (predictors[i]) begin
        predictors[i].step_cycle(cycle, !rst_n || release_edges <= 2, out_valid, out_data);
      end
@@ -273,7 +316,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
      // Reset acts at the first edge; no lane word reaches an output before
      // QuietEdges + 8 cycles after release. A reset pulse falls between lane
      // edges, so the lanes send no quiet words after it.
-@@ -1262,23 +1483,30 @@
+@@ -1262,23 +1519,30 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) begin
        period_ns = 1.0;
      end
@@ -306,7 +349,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
      finish_run();
    end
  
-@@ -1354,10 +1582,10 @@
+@@ -1354,10 +1618,10 @@
  
    task automatic setup_scenario();
      string text;
@@ -319,7 +362,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
        abort("meta.txt names another scenario or bench");
      end
      eb_depth = meta_int("depth");
-@@ -1450,7 +1678,8 @@
+@@ -1450,7 +1714,8 @@
    // taken in the first cycle out of it. A hold of 0 cycles is a pulse
    // between a falling and the next rising edge of core_clk, which gives
    // each domain its shortest reset: the two edges of its synchronizer.
@@ -329,7 +372,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
      int release_axi;
      int aw_edge;
      int write_edge;
-@@ -1473,7 +1702,7 @@
+@@ -1473,7 +1738,7 @@
        release_edges = 0;
        arm_pulse_checks();
      end else begin
@@ -338,7 +381,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
      end
      if (hold_cycles == 0) begin
        #(0.2 * period_ns);
-@@ -1492,7 +1721,7 @@
+@@ -1492,7 +1757,7 @@
      if (hold_cycles == 0) begin
        @(posedge axi_clk);
        #(0.1 * period_ns);
@@ -347,7 +390,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
      end
      // Arm the zero check where no lane word follows the reset
      for (int k = 0; k < 4; k++) begin
-@@ -1556,9 +1785,9 @@
+@@ -1556,9 +1821,9 @@
            @(negedge axi_clk);
            waited++;
          end
@@ -360,7 +403,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
          end
        end
      join
-@@ -1570,13 +1799,13 @@
+@@ -1570,13 +1835,13 @@
    endtask
  
    // Put a write and a read on the port together
@@ -376,7 +419,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
      s_axi_arvalid = 1'b1;
      s_axi_bready  = 1'b0;
      s_axi_rready  = 1'b0;
-@@ -1611,11 +1840,13 @@
+@@ -1611,11 +1876,13 @@
      end
    endtask
  
@@ -392,7 +435,7 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
      end
    endtask
  
-@@ -2336,4 +2567,528 @@
+@@ -2336,4 +2603,710 @@
      wait_core(20);
    endtask
  
@@ -406,8 +449,9 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
 +  localparam int LockWait = 2000;
 +  localparam int KickWait = 200;
 +
-+  string    error_tests [7] = '{"lock_between_reads", "error_clear_read", "error_clear_meets", "error_strobes",
-+                                "lock_lane_disabled", "lock_master_change", "lock_reset"};
++  string    error_tests [9] = '{"lock_between_reads", "error_clear_read", "error_clear_meets", "error_strobes",
++                                "lock_lane_disabled", "lock_master_change", "lock_reset", "error_meets_eb",
++                                "lock_master_loss"};
 +  int       kick_latency [4] = '{-1, -1, -1, -1};
 +
 +  function automatic bit is_error_test(input string name);
@@ -901,6 +945,185 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
 +    check_lock_lost(4'b0010, "the first loss after the reset");
 +  endtask
 +
++  // The first word that a lane's buffer does not read, at its error pulse,
++  // leaves the top's output register D_k + tap_k + 8 edges after the pulse
++  // (see arm_pulse_checks), and the register file samples the pulse at the
++  // edge after it. With every lane word valid, the edge that samples the
++  // buffer error follows from the first output word with valid low.
++  localparam int StopCycles = 40;
++  localparam int StopWait = 200;
++
++  function automatic int eb_error_edge(input int k, input int tap);
++    return valid_drop_cycle[k] - delay[k] - tap - 7;
++  endfunction
++
++  // Stop lane k's clock at core cycle at_cycle for StopCycles cycles, and
++  // return once its words come out valid again
++  // The buffer runs dry, reports one error and primes again when the clock
++  // comes back.
++  task automatic stop_lane(input int k, input int tap, input int at_cycle, output int error_edge);
++    int drop;
++    wait_cycle(at_cycle);
++    if (cycle != at_cycle) begin
++      fail($sformatf("stop of lane %0d due at cycle %0d made at %0d", k, at_cycle, cycle));
++    end
++    drop = valid_drop_cycle[k];
++    lane_stop[k] = 1'b1;
++    while (valid_drop_cycle[k] == drop && cycle < at_cycle + StopWait) begin
++      wait_cycle(cycle + 1);
++    end
++    error_edge = eb_error_edge(k, tap);
++    if (valid_drop_cycle[k] == drop) begin
++      fail($sformatf("lane %0d: out_valid did not fall after its clock stopped at cycle %0d", k, at_cycle));
++      error_edge = -1;
++    end
++    wait_cycle(at_cycle + StopCycles);
++    lane_stop[k] = 1'b0;
++    while (!word_valid[monitor_slot(cycle)][k] && cycle < at_cycle + StopWait) begin
++      wait_cycle(cycle + 1);
++    end
++    if (!word_valid[monitor_slot(cycle)][k]) begin
++      fail($sformatf("lane %0d: out_valid not high again %0d cycles after its clock stopped", k, StopWait));
++    end
++    wait_core(20);
++  endtask
++
++  // Meet a clear of EB_ERR[2] with a buffer error of lane 2 d core edges
++  // after W, d = 0 to 3
++  // Each round sets the bit with a first stop, which also times the stop
++  // to its error, then clears it and stops the lane again so that its error
++  // is sampled at W + d.
++  task automatic error_meets_eb();
++    int k;
++    int tap;
++    int write_edge;
++    int at;
++    int error_edge;
++    int latency;
++    logic [31:0] data [3];
++    k = 2;
++    read_reg(AddrDskDelay, data[0]);
++    tap = data[0][4*k +: 4];
++
++    // A first stop, after which the buffer primes as it does before each
++    // later stop
++    stop_lane(k, tap, cycle + 2, error_edge);
++    read_reg(AddrError, data[0]);
++    expect_error(data[0], 5'h04, 4'b0000, "after a first stop of lane clock 2");
++
++    for (int d = 0; d < 4; d++) begin
++      at = cycle + 2;
++      stop_lane(k, tap, at, error_edge);
++      latency = error_edge - at;
++      read_reg(AddrError, data[0]);
++      expect_error(data[0], 5'h04, 4'b0000, "before the clear");
++      write_edge = next_axi_edge(cycle + latency + 12);
++      at = write_edge + d - latency;
++      fork
++        stop_lane(k, tap, at, error_edge);
++        write_at(write_edge, AddrError, 32'h0000_0004, 4'hF);
++        begin
++          read_at(write_edge + 2, AddrError, data[0]);
++          read_at(write_edge + 6, AddrError, data[1]);
++        end
++      join
++      read_reg(AddrError, data[2]);
++      $display("cycle %0d: clear at edge %0d, lane 2 stopped at %0d (%0d edges to its error), error sampled at %0d: ERROR %h at W+1, %h at W+3, %h later",
++               cycle, write_edge, at, latency, error_edge, data[0], data[1], data[2]);
++      if (error_edge != write_edge + d) begin
++        fail($sformatf("lane 2: buffer error sampled at cycle %0d, expected W + %0d = %0d", error_edge, d,
++                       write_edge + d));
++      end
++      expect_error(data[0], 5'h00, 4'b0000, $sformatf("buffer error at W + %0d, read at W+1", d));
++      expect_error(data[1], (d >= 2) ? 5'h04 : 5'h00, 4'b0000, $sformatf("buffer error at W + %0d, read at W+3", d));
++      expect_error(data[2], (d >= 2) ? 5'h04 : 5'h00, 4'b0000, $sformatf("buffer error at W + %0d, read later", d));
++    end
++  endtask
++
++  // Make lane 2, whose phase ramps away from the master's, the master: the
++  // load takes it from the slave's residual loop, which follows the ramp,
++  // to the master's loop, which at gains of 15 does not, and it loses its
++  // lock
++  // The ramp and KR = 2 leave a slave an error sum of about 10. Round 0
++  // reads ERROR at the last axi_clk edge that may not show the loss, round
++  // 1 at the first that must.
++  localparam logic [31:0] RampGain = 32'h0000_02FF;
++  localparam int RampStep = 640;
++  localparam int RampHold = 600;
++  localparam int RampLossWait = 3000;
++
++  task automatic lock_master_loss();
++    int events;
++    int apply;
++    int first_big;
++    int loss;
++    int first_shown;
++    int read_edge;
++    int others [4];
++    logic [31:0] data;
++    for (int shown = 0; shown < 2; shown++) begin
++      if (shown) begin
++        start_lock_test();
++      end
++      write_reg(AddrGain, RampGain);
++      write_reg(AddrCmd, 32'h1);
++      wait_core(40);
++
++      // Ramp lane 2 as a slave of master 0
++      events = lock_events;
++      ramp_from[2] = cycle + 2;
++      ramp_step[2] = RampStep;
++      ramp_on[2] = 1'b1;
++      wait_core(RampHold);
++      if (lock_events != events) begin
++        fail("lane 2 lost its lock as a slave while its phase ramped");
++      end
++      check_status(32'h0000_00F0, 32'h0000_00F0, "lane 2 a slave with its phase ramping");
++      check_lock_lost(4'b0000, "lane 2 a slave with its phase ramping");
++
++      // Make lane 2 the master
++      for (int k = 0; k < 4; k++) begin
++        others[k] = lock_event_cycle[k];
++      end
++      write_reg(AddrCtrl, 32'h0000_002F);
++      write_reg(AddrCmd, 32'h1);
++      apply = apply_edge;
++      while (big_error_cycle[2] <= apply && cycle < apply + RampLossWait) begin
++        wait_cycle(cycle + 1);
++      end
++      first_big = big_error_cycle[2];
++      if (first_big <= apply) begin
++        fail($sformatf("lane 2 kept its lock for %0d cycles after it became the master at cycle %0d", RampLossWait,
++                       apply));
++        ramp_on[2] = 1'b0;
++        return;
++      end
++      if (!lock_history[monitor_slot(first_big)][2]) begin
++        fail($sformatf("lane 2 not in lock when its first large error came out at cycle %0d", first_big));
++      end
++      loss = first_big + 4;
++      first_shown = next_axi_edge(loss + 3);
++      read_edge = first_shown - 2 + 2 * shown;
++      read_at(read_edge, AddrError, data);
++      $display("cycle %0d: master 2 applied at edge %0d, first large error of lane 2 out at %0d, loss sampled at %0d, ERROR read at edge %0d: %h",
++               cycle, apply, first_big, lock_event_cycle[2], read_edge, data);
++      expect_error(data, 5'h00, shown ? 4'b0100 : 4'b0000,
++                   shown ? "read at the second axi_clk edge after the loss that the master change caused"
++                         : "read one axi_clk edge earlier");
++      if (lock_event_cycle[2] != loss) begin
++        fail($sformatf("lane 2: loss sampled at cycle %0d, expected %0d", lock_event_cycle[2], loss));
++      end
++      for (int k = 0; k < 4; k++) begin
++        if (k != 2 && lock_event_cycle[k] != others[k]) begin
++          fail($sformatf("lane %0d lost its lock at cycle %0d through the change to master 2", k, lock_event_cycle[k]));
++        end
++      end
++      wait_core(20);
++      check_lock_lost(4'b0100, "a loss of lock that the change to master 2 caused");
++      ramp_on[2] = 1'b0;
++    end
++  endtask
++
 +  task automatic run_error_tests();
 +    foreach (error_tests[i]) begin
 +      if (test_name == "error_lock" || test_name == error_tests[i]) begin
@@ -913,6 +1136,8 @@ Release 1.1 top bench: ERROR monitor from the lock history at the outputs, and t
 +          "error_strobes":      error_strobes();
 +          "lock_lane_disabled": lock_lane_disabled();
 +          "lock_master_change": lock_master_change();
++          "error_meets_eb":     error_meets_eb();
++          "lock_master_loss":   lock_master_loss();
 +          default:              lock_reset();
 +        endcase
 +        $display("cycle %0d: scenario %s done, %0d errors so far", cycle, error_tests[i], error_count);
