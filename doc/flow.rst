@@ -1328,6 +1328,14 @@ the partition's layout; no top target builds it. ``TOP_BACK_REUSE_PLACE=1``
 takes ``5_place.odb`` as it stands: it is hashed into the stamp of stage 7
 but never rebuilt. The pictures follow make's dates.
 
+Stage 7 does not always repeat. The detailed placer's mirroring orders nets
+of equal wire length by their memory addresses, so from release 1.0's placed
+top it ends in one of two databases, which differ in the mirroring of two
+buffers (run m5-cts). When ``7_cts.odb`` has the MD5 of the one that is not
+release 1.0's (``TOP_CTS_OTHER``), make runs the stage again, up to
+``TOP_CTS_TRIES`` runs in all (default 8), and writes the MD5 that it kept to
+``logs/7_cts.md5``. Any other result is kept at once.
+
 Stages
 ^^^^^^
 
