@@ -102,7 +102,9 @@ The 1.0 RTL and scripts stay as they are, so that ``make signoff`` builds the
 
 1. It builds the 1.0 database where it is absent, and stops when the routed
    DEF or netlist of either level differs from the checksums of release 1.0
-   (``runs/release_1_0.sha256``).
+   (``runs/release_1_0.sha256``). The top's stage 7 runs again while it ends
+   in the mirroring that is not release 1.0's (Greenfinch-CPR flow guide,
+   Top cpr_top), so that a clean build repeats the release.
 2. It copies the RTL and the benches to ``build/eco/source`` and applies the
    patches in ``eco/`` with ``patch -p1``.
 3. It synthesizes the copy's top, as the reference for equivalence.
@@ -111,17 +113,18 @@ The 1.0 RTL and scripts stay as they are, so that ``make signoff`` builds the
    no 1.0 cell moved (fill is taken out only where a new cell goes), hangs the
    new flip-flops on the nearest leaf of their clock's tree, and stitches them
    into the scan chain of their clock.
-5. It routes the changed top. The plan was an incremental route of the new
-   nets and of every 1.0 net whose pins changed, clearing the nets of any
-   cell that DRT-1231 names, with the full reroute in the released guides as
-   the written fallback. Three incremental tries ended with 148 to 201
-   markers near the new cells that the router did not move, so the fallback
-   is the default (``ECO_ROUTE = full`` in ``flow/eco.mk``; ``ECO_ROUTE =
-   incremental`` keeps the incremental route). Markers that the route leaves
-   send the nets that they name back to the router with new guides, three
-   rounds at most. The full reroute moves every wire (about 20,000 nets), so
-   the run misses its ``nets_rerouted`` goal, and the miss stands in
-   ``signoff/pending`` with its figure and cause.
+5. It routes the changed top incrementally: the new nets, every 1.0 net
+   whose pins changed, and every other 1.0 net whose M1, V1 or M2 shapes
+   cross a new cell, since those wires ran over fill where a new cell's pins
+   now stand. It clears the nets of any cell that DRT-1231 names and routes
+   again, and sends the nets that markers name back with new guides, five
+   passes at most, stopping when a pass leaves as many markers as the one
+   before. The full reroute in the released guides is the written fallback
+   when markers stay: it moves every wire (about 20,000 nets), so a run that
+   takes it misses its ``nets_rerouted`` goal, and the miss then stands in
+   ``signoff/pending``. Markers that the fallback leaves send the nets that
+   they name back to the router with new guides, three rounds at most.
+   ``ECO_ROUTE = full`` in ``flow/eco.mk`` takes the fallback at once.
 6. It screens the new and changed paths for hold on placement estimates at
    the edit, with 15 ps of margin, and puts hold buffers in front of those
    that fall short; nothing else is repaired. The top's stage 9 then
