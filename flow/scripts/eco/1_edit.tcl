@@ -255,8 +255,15 @@ add_cell [gate AND2x2] eco_lock_clear_pulse [list A $command B $seen_qn Y $pulse
 set clear_load_n [new_net eco_lock_clear_load_n]
 add_cell [gate NAND2x1] eco_lock_clear_load_n [list A $core_run B $pulse Y $clear_load_n]
 
+# Tap each lane's lock where STATUS samples it
+# On lane 0 the partition pin's net only feeds a buffer chain up to the
+# register file; new gates on the pin's net itself pulled lock_seen_d_0 over
+# u_sc1, and the legalizer put it 37 um away at the partition's edge.
 for {set k 0} {$k < 4} {incr k} {
-  set lock [named_net sts_lock\[$k\]]
+  set lock [pin_net u_regs.status_q[[expr {4 + $k}]]_reg D]
+  if {[[logic_driver $lock] getName] ne "u_sc$k"} {
+    error "edit: STATUS.LOCK\[$k\] is not sts_lock of u_sc$k through buffers"
+  }
   set enable_n [register_qn u_dl$k.enable_reg]
 
   lassign [add_flop u_regs.error_clear_q[[expr {5 + $k}]]] clear_d clear_qn
@@ -670,8 +677,15 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+# Fill the gaps without decaps
+# A decap's own M1 supply shapes stand where 1.0 wires ran over plain fill:
+# they gave 1.0 nets spacing markers to VSS that the router did not clear.
+set gap_masters {}
+foreach flavour {L R SL} {
+  lappend gap_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 set fill_before [llength [$block getInsts]]
-filler_placement $fill_masters
+filler_placement $gap_masters
 global_connect
 set fill_added [expr {[llength [$block getInsts]] - $fill_before}]
 check_placement -verbose
