@@ -45,13 +45,13 @@ ECO_LOGS := $(ECO_TOP)/logs
 
 # Routing of the ECO: incremental (the new nets, the 1.0 nets whose pins
 # changed or whose M1, V1 or M2 shapes cross a new cell; DRT-1231 and marker
-# nets cleared and routed again), with the full reroute (every signal net
-# again in the incremental global route's guides, as release 1.0's ECO stage
-# routes) as the fallback when markers stay. ECO_ROUTE = full takes the
-# fallback at once. Three incremental tries without the crossing nets
-# (runs m5-eco-try1 to m5-eco-try3) ended with 148 to 201 markers near the
-# new cells.
-ECO_ROUTE ?= incremental
+# nets cleared and routed again) or full (every signal net again in the
+# incremental global route's guides, as release 1.0's ECO stage routes).
+# With incremental, the full reroute follows in a session of its own when
+# markers stay. The default is full: four incremental tries (runs
+# m5-eco-try1 to m5-eco-try3 and m6-eco) ended with 80 to 201 markers that
+# no further iteration or cleared net moved.
+ECO_ROUTE ?= full
 
 # Hold margin (ps) of the new and changed paths at the edit, on placement
 # estimates
@@ -91,7 +91,10 @@ $(eval $(call stamp_rule,$(ECO_DIR)/stamps/E2_route.sha,\
 
 $(ECO_TOP)/8_3_eco.odb: $(ECO_DIR)/stamps/E2_route.sha
 	@rm -f $(ECO_TOP)/E2_route_markers.odb
+	@rm -f $(ECO_TOP)/E2_route_incremental.odb
 	$(call timed,E2_route,$(ECO_LOGS),env ECO_NETS=$(ECO_TOP)/E1_edit_nets.txt ECO_ROUTE=$(ECO_ROUTE) $(ECO_RUN) $(ECO_SCRIPTS)/2_route.tcl \
+	  || { [ -f $(ECO_TOP)/E2_route_incremental.odb ] && \
+	       env ECO_NETS=$(ECO_TOP)/E1_edit_nets.txt ECO_ROUTE=full $(ECO_RUN) $(ECO_SCRIPTS)/2_route.tcl; } \
 	  || { [ -f $(ECO_TOP)/E2_route_markers.odb ] && $(ECO_RUN) $(ECO_SCRIPTS)/2_route_markers.tcl; })
 
 # E3 final views: the top's own stage 9, on the ECO's folder

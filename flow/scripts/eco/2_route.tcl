@@ -158,24 +158,34 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   }
 }
 
-# Fallback: every net again, as release 1.0's ECO stage routes
-# Taken only when the incremental route did not end clean; it moves every
-# wire, so nets_rerouted then counts them all.
+# Incremental route with markers left: stop, for the fallback
+# A detailed_route after earlier ones in one session routed nothing once
+# every wire was gone (run m6-eco), so the full reroute runs in a session
+# of its own (flow/eco.mk).
+if {$markers != 0 && $::env(ECO_ROUTE) eq "incremental"} {
+  set lines [list "Release 1.1 routing, incremental" "" \
+    "nets given to the router: [llength [lsort -unique $eco_nets]] ($cleared with old wires at the start)" \
+    {*}$passes "router markers: $markers"]
+  write_report E2_route_incremental.txt [join $lines "\n"]
+  file copy -force $report [report_path E2_route_incremental_drc.rpt]
+  write_db [stage_path E2_route_incremental.odb]
+  error "route: the incremental route left $markers markers; the full reroute follows"
+}
+
+# Full reroute: every net again, as release 1.0's ECO stage routes
+# It moves every wire, so nets_rerouted then counts them all.
 if {$markers != 0} {
-  set method "full reroute (fallback, ECO_ROUTE $::env(ECO_ROUTE))"
-  if {[file exists $report]} {
-    file copy -force $report [report_path E2_route_incremental_drc.rpt]
-  }
+  set method "full reroute (ECO_ROUTE $::env(ECO_ROUTE))"
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
   }
   lassign [route_pass $report] failed message log
   if {$failed} {
-    error "route: fallback detailed_route: $message"
+    error "route: full reroute: $message"
   }
   set markers [marker_count $report]
-  lappend passes "fallback: every net routed again, $markers markers"
+  lappend passes "full reroute: every net routed again, $markers markers"
 }
 
 set lines [list "Release 1.1 routing" "" "method: $method" \
