@@ -148,12 +148,13 @@ reason = "full scan inserted by the flow: top chains 20 and 21 on core_clk, 22 o
 # gates and rewires the ERROR copy's and the read mux's inputs); clock_tree
 # (the 22 new flip-flops are new sinks on existing leaves); base_layers
 # (new cells sit in the rows, so the base layers change where they go).
-# Excepted from placement: fill, which is taken out where a new cell goes
-# and placed again in the gaps that are left.
+# Nothing is excepted: the placement check counts only cells with signal
+# pins, so fill, which is taken out where a new cell goes and placed again
+# in the gaps, is not seen, and an except for it matched no change (run
+# m6-eco-try2).
 [frozen]
 start = "build/top/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
 reason = "functional ECO of release 1.1 on the released routed top: new registers and gates of the register file in free sites, no 1.0 cell moved; fill gives way where a new cell goes"
 
 # Goals of the ECO, estimated before its first run (Greenfinch-CPR release
