@@ -20,15 +20,49 @@ foreach name $names {
 
 # Global route of those nets alone
 # Their old wires go first; every other net keeps its wires and guides.
+# The incremental global route sees only nets made after its start, and
+# the edit made its nets in another session: without a guide, the 86 new
+# nets stayed open (run m6-eco-try3). Each net with no guide is made again
+# inside the window, with the same name and pins.
 global_route -start_incremental
 set cleared 0
+set remade 0
+set routed_nets {}
 foreach net $eco_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
+  if {[llength [$net getGuides]] == 0} {
+    set name [$net getName]
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    incr remade
+  }
+  lappend routed_nets $net
 }
+set eco_nets $routed_nets
 global_route -end_incremental
+
+# Check that every net has a guide
+set unguided {}
+foreach net $eco_nets {
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "route: [llength $unguided] nets have no guide after the global route: [lrange $unguided 0 9]"
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Detailed route, incremental
