@@ -57,11 +57,12 @@ ECO_ROUTE ?= full
 # estimates
 ECO_NEW_HOLD_MARGIN ?= 15
 
-.PHONY: eco-synth eco-edit eco-route eco-final
+.PHONY: eco-synth eco-edit eco-route eco-setup eco-final
 
 eco-synth: $(ECO_SYNTH)
 eco-edit: $(ECO_TOP)/E1_edit.odb
-eco-route: $(ECO_TOP)/8_3_eco.odb
+eco-route: $(ECO_TOP)/E2_route.odb
+eco-setup: $(ECO_TOP)/8_3_eco.odb
 eco-final: $(ECO_TOP)/9_final.odb
 
 # Synthesis of the patched copy, the equivalence reference
@@ -89,13 +90,22 @@ $(ECO_TOP)/E1_edit.odb: $(ECO_DIR)/stamps/E1_edit.sha $(ECO_START_DEP) $(SRAM_LI
 $(eval $(call stamp_rule,$(ECO_DIR)/stamps/E2_route.sha,\
   $(ECO_TOP)/E1_edit.odb $(ECO_SCRIPTS)/2_route.tcl $(ECO_SCRIPTS)/2_route_markers.tcl $(TOP_BACK_TCL),TOP_THREADS ECO_ROUTE))
 
-$(ECO_TOP)/8_3_eco.odb: $(ECO_DIR)/stamps/E2_route.sha
+$(ECO_TOP)/E2_route.odb: $(ECO_DIR)/stamps/E2_route.sha
 	@rm -f $(ECO_TOP)/E2_route_markers.odb
 	@rm -f $(ECO_TOP)/E2_route_incremental.odb
 	$(call timed,E2_route,$(ECO_LOGS),env ECO_NETS=$(ECO_TOP)/E1_edit_nets.txt ECO_ROUTE=$(ECO_ROUTE) $(ECO_RUN) $(ECO_SCRIPTS)/2_route.tcl \
 	  || { [ -f $(ECO_TOP)/E2_route_incremental.odb ] && \
 	       env ECO_NETS=$(ECO_TOP)/E1_edit_nets.txt ECO_ROUTE=full $(ECO_RUN) $(ECO_SCRIPTS)/2_route.tcl; } \
 	  || { [ -f $(ECO_TOP)/E2_route_markers.odb ] && $(ECO_RUN) $(ECO_SCRIPTS)/2_route_markers.tcl; })
+
+# E3 threshold swap on setup paths under the margin, on extracted parasitics
+# The full reroute gives every 1.0 net new wires; a swap to SLVT keeps each
+# cell's footprint and pins, so no cell moves and no wire changes.
+$(eval $(call stamp_rule,$(ECO_DIR)/stamps/E3_setup.sha,\
+  $(ECO_TOP)/E2_route.odb $(ECO_SCRIPTS)/3_setup.tcl $(TOP_BACK_TCL) $(TOP_SDC),DONT_USE TOP_ECO_SETUP_MARGIN))
+
+$(ECO_TOP)/8_3_eco.odb: $(ECO_DIR)/stamps/E3_setup.sha $(SUBC_LIBS)
+	$(call timed,E3_setup,$(ECO_LOGS),env ECO_SETUP_INPUT=E2_route.odb $(ECO_RUN) $(ECO_SCRIPTS)/3_setup.tcl)
 
 # E3 final views: the top's own stage 9, on the ECO's folder
 $(eval $(call stamp_rule,$(ECO_DIR)/stamps/9_final.sha,\

@@ -232,4 +232,4 @@ if {$markers} {
   write_db [stage_path E2_route_markers.odb]
   error "route: $markers router markers left; see $report"
 }
-write_db [stage_path 8_3_eco.odb]
+write_db [stage_path E2_route.odb]

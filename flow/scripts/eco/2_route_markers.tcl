@@ -95,4 +95,4 @@ write_report E2_route_markers.txt [join $lines "\n"]
 if {$markers} {
   error "route: $markers router markers left after the marker rounds; see $report"
 }
-write_db [stage_path 8_3_eco.odb]
+write_db [stage_path E2_route.odb]
