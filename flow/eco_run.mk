@@ -107,7 +107,7 @@ ECO_HANDOFF_VARS = HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_TOP_ODB=$(ECO_TOP)/9_f
   HANDOFF_TOP_GDS=$(ECO_TOP)/9_final.gds HANDOFF_TOP_NETLIST=$(ECO_TOP)/9_final.v \
   HANDOFF_TOP_SPEF=$(ECO_TOP)/9_final.spef 'HANDOFF_ORIGIN=make -C flow handoff-eco (flow/eco_run.mk)'
 ECO_GATESIM_VARS = GATESIM_DIR=$(ECO_DIR)/gatesim GATESIM_TOP_NETLIST=$(ECO_TOP)/9_final.v \
-  GATESIM_TOP_SPEF=$(ECO_TOP)/9_final.spef
+  GATESIM_TOP_SPEF=$(ECO_TOP)/9_final.spef GATESIM_BENCH=$(ECO_SOURCE)/tb/gate/cpr_top_gate_tb.sv
 
 # Own checks that read the top or the RTL. The partition is release 1.0's,
 # and so are its own checks.
@@ -146,5 +146,5 @@ handoff-eco:
 	$(MAKE) -f $(FLOW_DIR)/Makefile handoff handoff-check handoff-check-bad handoff-check-lef \
 	  handoff-check-lef-bad $(ECO_HANDOFF_VARS)
 
-gatesim-eco:
+gatesim-eco: $(ECO_SOURCE)/eco_design.json
 	$(MAKE) -f $(FLOW_DIR)/Makefile gatesim-deskew gatesim-deskew-bad $(ECO_GATESIM_VARS)

@@ -11,11 +11,12 @@ GATESIM_MODES        ?= ss,ff
 GATESIM_BAD_MODES    ?= ss
 # Simulations at once, and sta's threads
 GATESIM_JOBS         ?= 4
+GATESIM_BENCH        ?= $(ROOT)/tb/gate/cpr_top_gate_tb.sv
 
 GATESIM_RUN = $(PYTHON) $(ROOT)/scripts/gatesim/gatesim.py --jobs $(GATESIM_JOBS) \
   --top-netlist $(GATESIM_TOP_NETLIST) --subc-netlist $(GATESIM_SUBC_NETLIST) \
   --top-spef $(GATESIM_TOP_SPEF) --subc-spef $(GATESIM_SUBC_SPEF) --sram-lib $(GATESIM_SRAM_LIB) \
-  --libs-ss "$(LIBS_SS)" --libs-ff "$(LIBS_FF)"
+  --libs-ss "$(LIBS_SS)" --libs-ff "$(LIBS_FF)" --bench $(GATESIM_BENCH)
 
 .PHONY: gatesim-deskew gatesim-deskew-bad
 

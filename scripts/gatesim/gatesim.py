@@ -99,7 +99,7 @@ def build_mode(args, mode, top_text, subc_text, masters):
     """Netlists with the mode's delays, compiled; reused while the inputs stay the same."""
     out = os.path.join(args.out, mode)
     os.makedirs(out, exist_ok=True)
-    inputs = [args.top_netlist, args.subc_netlist, BENCH, TIMING_MODELS, SRAM_MODEL, SDF_WRITER,
+    inputs = [args.top_netlist, args.subc_netlist, args.bench, TIMING_MODELS, SRAM_MODEL, SDF_WRITER,
               os.path.join(HERE, "sim_inputs.py")]
     inputs += [os.path.join(KIT_MODELS, name) for name in sim_inputs.KIT_MODEL_FILES]
     if MODES[mode][0]:
@@ -142,7 +142,7 @@ def build_mode(args, mode, top_text, subc_text, masters):
     notes.update({"cells_annotated": counts["cells"], "wires_annotated": counts["wires"],
                   "wire_elements": counts["elements"], "wires_folded": counts["folded"],
                   "port_wires_left": len(counts["left_wires"]), "sram_clk_to_q": sram_delay})
-    command = ["iverilog", "-g2012", "-gspecify", "-o", image, "-s", "cpr_top_gate_tb", BENCH, TIMING_MODELS,
+    command = ["iverilog", "-g2012", "-gspecify", "-o", image, "-s", "cpr_top_gate_tb", args.bench, TIMING_MODELS,
                SRAM_MODEL, os.path.join(out, "cells.v")] + paths
     output, seconds = run(command, os.path.join(out, "compile.log"), 3600)
     notes["compile_seconds"] = round(seconds)
@@ -243,6 +243,7 @@ def main():
                         help="good, bad, beyond (past the range), or case names separated by commas")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at once, and sta's threads")
     parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--bench", default=BENCH, help="the gate-level bench (release 1.1: the patched copy's)")
     args = parser.parse_args()
 
     try:
@@ -268,7 +269,7 @@ def gatesim(args):
             need_file(args.top_spef, "top SPEF")
             need_file(args.subc_spef, "partition SPEF")
     for path, what in ((args.top_netlist, "top netlist"), (args.subc_netlist, "partition netlist"),
-                       (BENCH, "bench"), (TIMING_MODELS, "delay elements"), (SRAM_MODEL, "SRAM model")):
+                       (args.bench, "bench"), (TIMING_MODELS, "delay elements"), (SRAM_MODEL, "SRAM model")):
         need_file(path, what)
     args.top_netlist = os.path.abspath(args.top_netlist)
     args.subc_netlist = os.path.abspath(args.subc_netlist)
