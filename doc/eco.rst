@@ -113,22 +113,30 @@ The 1.0 RTL and scripts stay as they are, so that ``make signoff`` builds the
    no 1.0 cell moved (fill is taken out only where a new cell goes), hangs the
    new flip-flops on the nearest leaf of their clock's tree, and stitches them
    into the scan chain of their clock.
-5. It routes the changed top incrementally: the new nets, every 1.0 net
-   whose pins changed, and every other 1.0 net whose M1, V1 or M2 shapes
-   cross a new cell, since those wires ran over fill where a new cell's pins
-   now stand. It clears the nets of any cell that DRT-1231 names and routes
-   again, and sends the nets that markers name back with new guides, five
-   passes at most, stopping when a pass leaves as many markers as the one
-   before. The full reroute in the released guides is the written fallback
-   when markers stay: it moves every wire (about 20,000 nets), so a run that
-   takes it misses its ``nets_rerouted`` goal, and the miss then stands in
-   ``signoff/pending``. Markers that the fallback leaves send the nets that
-   they name back to the router with new guides, three rounds at most.
-   ``ECO_ROUTE = full`` in ``flow/eco.mk`` takes the fallback at once.
+5. It routes the changed top: every signal net again in the guides of an
+   incremental global route of the new and changed nets, as release 1.0's
+   ECO stage routes (``ECO_ROUTE = full`` in ``flow/eco.mk``, the default).
+   Each net that the edit made gets its guide in that global route; without
+   one, the router passes a net by. Clearing the nets that DRT-1231 names
+   and routing again, and sending the nets that markers name back with new
+   guides, three rounds at most, handle what the route leaves. The
+   incremental route of the new nets, of the 1.0 nets whose pins changed
+   and of those whose M1, V1 or M2 shapes cross a new cell stays as
+   ``ECO_ROUTE = incremental``, with the full reroute following in a
+   session of its own when markers stay. Four incremental tries ended on
+   floors of 80 to 201 markers, so the fallback became the default: it
+   moves every wire (about 20,000 nets), and the run misses its
+   ``nets_rerouted`` goal, which stands in ``signoff/pending``.
 6. It screens the new and changed paths for hold on placement estimates at
    the edit, with 15 ps of margin, and puts hold buffers in front of those
-   that fall short; nothing else is repaired. The top's stage 9 then
-   extracts, writes the views and merges the GDS.
+   that fall short.
+7. On extracted parasitics it swaps the cells of every setup path under
+   12 ps of slack at SS to their SLVT twins, in place: a twin has the same
+   footprint and pins, so no cell moves and no wire changes. The full
+   reroute gives 1.0's paths new wires, and 1.0's path of least slack, the
+   read of ``s_axi_araddr`` into ``s_axi_rdata[2]``, came out 20 ps slower.
+   Nothing else is repaired. The top's stage 9 then extracts, writes the
+   views and merges the GDS.
 
 ``signoff/cpr_top_eco.toml`` signs off the result: the same locked limits,
 the released partition's run for the levels check, the patched RTL, and a

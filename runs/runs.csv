@@ -41,3 +41,11 @@ m5-eco-try3,2026-12-23,6e12554,cpr_top,make -C flow eco-final in the build of ru
 m5-function,2026-12-23,b266b64 (patches as committed),cpr_top_eco,signoff run signoff/cpr_top_eco.toml --only lock design bench coverage mutants -j 6 on the patched copy,function checks,,,,,,,PASS: 12 bench runs with error_lock; coverage 99.5% lines 96.3% branches; mutants 96.7% all 95% control (survivors 22 and 97 as in 1.0); eco-bench-on-1-0: all seven scenarios fail on the 1.0 RTL and pass on 1.1
 m5-eco,2026-12-23,899d5bc to 04997fe,cpr_top,make -C flow eco-final in the build of run m4-signoff (start check passed; route stage in sessions),ECO route (not finished in the session),,,,,2 markers after the full reroute,,edit 86 cells (82 and 4 hold buffers) 147 nets to the router; full reroute in the incremental guides ended with 2 markers (core reset net2564 V6 via on u_sc1's M6 on its way to the lock history gates placed by u_sc0); marker round stopped on DRT-1231 at bci_freq[48]_reg/SE and routed again; stage 9 and sign-off of 1.1 not reached
 m5-ci,2026-12-23,6e12554,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,rc 0 in 35 minutes: function checks of cpr_subc cpr_top and cpr_top_eco; eco-start-bad; eco-bench-on-1-0
+m6-rebuild,2026-12-24,544a0b0 (top flow from b3425ff),cpr_top+cpr_subc,make signoff (clean clone on a new machine; empty build; empty HOME),full sign-off,104.0 subc / 13.7 top (SS),0,7.5 subc / 10.3 top (FF); flat 7.7,0,0,4410.1 subc / 2488.9 top cells um2,MAKE SIGNOFF PASS with every figure of runs/signoff.csv unchanged; stage 7 ran twice (first f723b013197c then 79c3c496f05c); 9_final.def and 9_final.v of both levels equal runs/release_1_0.sha256; runs/m6/summary.txt
+m6-ci,2026-12-24,4eedd21,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,rc 0 in about 18 minutes with the top flow of run m6-rebuild on the machine; nine error_lock scenarios in eco-bench-on-1-0
+m6-eco-try1,2026-12-24,70a1177,cpr_top,make eco in the build of run m6-rebuild,ECO route (stopped),,,,,133 markers,,edit 88 cells (6 hold buffers); eco_lock_seen_d_0 placed 36.7 um from its target by u_sc1 (lane 0's lock tapped at the partition pin); decaps in the gaps; incremental pass 1 DRT-1231 at out2_data[103]_reg/SI; pass 2 133 markers; stopped by hand
+m6-eco-try2,2026-12-24,0f0580c,cpr_top,make eco in the build of run m6-rebuild,ECO route,,,,,80 markers then 0 with 86 nets open,,edit 86 cells (4 hold buffers) every cell within 11.4 um of its target; incremental passes 2 and 3 ended on 80 markers; the fallback in the same session routed nothing; the marker round routed the 1.0 nets but left the 86 new nets open; sign-off (stopped) failed routing lvs parasitics and hold
+m6-eco-try3,2026-12-24,eb6e236,cpr_top,make eco in the build of run m6-rebuild,ECO route,,,,,0 markers with 86 nets open,,full reroute in its own session; the 86 new nets had no guide (made in the edit's session) and stayed open; sign-off (stopped) failed routing lvs parasitics and hold
+m6-eco-try4,2026-12-24,33fb669,cpr_top,make eco in the build of run m6-rebuild,ECO sign-off (stopped),-6.2 top (SS),,+9.8 top (FF),0,0,,new nets remade in the incremental global route and routed; sign-off failed only setup at SS on s_axi_araddr[5] to s_axi_rdata[2]_reg (+13.7 ps in 1.0; 20 ps in the rerouted read mux buffers); a swap session gave +15.7 ps with 15 SLVT cells
+m6-eco,2026-12-24,c41a72d (edit reused from 0f0580c),cpr_top_eco,make eco in the build of run m6-rebuild,full ECO sign-off,15.5 top (SS); flat 22.1,0,9.8 top (FF); flat 7.7,0,0,2504.4 top cells um2,MAKE ECO FAIL on one miss: SIGNOFF OPEN (28 checks pass; goal nets_rerouted 9666 against 300); 86 cells added 0 removed 0 moved 15 resized; flat timing and every own script pass; project-tree run: lock PASS and SIGNOFF OPEN (29 passed); runs/m6
+m6-handoff,2026-12-24,c41a72d,cpr_top_eco,make handoff-eco on the build of run m6-eco,hand-off views,,,,,,,HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.6 ps of flat timing; bad case fails; route test of the abstract passes and its bad case fails

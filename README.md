@@ -9,33 +9,42 @@ the deskew coordinator and an AXI4-Lite register file, in an L-shaped outline.
 
 ![cpr_top routed, release 1.0, run m4-signoff](runs/m4/cpr_top_routing.png)
 
+![cpr_top routed, release 1.1, run m6-eco (not signed off)](runs/m6/cpr_top_eco_routing.png)
+
 Two releases stand in this repository. A fresh clone holds no tag, so each is
 named by its commit.
 
 | Release | Commit | Built by | Runs | State |
 |---|---|---|---|---|
-| 1.0 | 1972efd | `make signoff` from a clean checkout | m4-signoff, m4-release, m4-handoff, m4-gatesim2 | signed off |
-| 1.1 | not released (ECO scripts at 04997fe) | `make eco` on the 1.0 build | m5-function, m5-eco (route not finished) | not signed off |
+| 1.0 | 1972efd | `make signoff` from a clean checkout | m4-signoff, m4-release, m4-handoff, m4-gatesim2; rebuilt bit for bit in m6-rebuild | signed off |
+| 1.1 | not released (ECO at c41a72d) | `make eco` on the 1.0 build | m6-rebuild, m6-eco, m6-handoff, m6-gatesim | not signed off: SIGNOFF OPEN on the `nets_rerouted` goal |
 
 Release 1.0: one `make signoff` from a clean checkout of commit 1972efd (run
 m4-signoff) gives SIGNOFF PASS for the partition `cpr_subc` and for the top
-`cpr_top` (34 checks each), and flat timing and every own measurement script
-pass (`runs/m4/summary.txt`). On that build, `make release` passes both
-levels at the release bars under the locked limits (run m4-release), `make
-handoff` builds the hand-off views and their checks pass (run m4-handoff),
-and the gate-level deskew simulation of the routed netlists passes every case
-and fails its bad case (run m4-gatesim2). Its record is `runs/m4_release.rst`.
+`cpr_top`, and flat timing and every own measurement script pass
+(`runs/m4/summary.txt`). On that build, `make release` passes both levels at
+the release bars under the locked limits (run m4-release), `make handoff`
+builds the hand-off views and their checks pass (run m4-handoff), and the
+gate-level deskew simulation of the routed netlists passes every case and
+fails its bad case (run m4-gatesim2). Its record is `runs/m4_release.rst`.
+Run m6-rebuild made it again on another machine, from a clean clone with an
+empty build: the routed DEF and netlist of both levels equal the release's
+checksums (`runs/release_1_0.sha256`), and `make signoff` ends MAKE SIGNOFF
+PASS with every figure unchanged (`runs/m6/summary.txt`).
 
 Release 1.1 is a functional ECO on 1.0's routed top (Greenfinch-CPR release
 1.1 change, `doc/eco.rst`): a read of ERROR one `axi_clk` edge after a clear
 returns the bits cleared, and ERROR[11:8] holds LOCK_LOST, a sticky bit a
-lane. The 1.0 RTL and scripts are unchanged; the RTL and bench change are
+lane. The 1.0 RTL and scripts are unchanged; the RTL and bench changes are
 patches in `eco/`, and `make eco` applies them to a copy, edits the released
-routed top by script and signs it off with `signoff/cpr_top_eco.toml`.
-Its function checks pass on the patched copy (run m5-function). Run m5-eco
-edited the released top in the build of run m4-signoff, but its route has
-not yet ended without markers, so 1.1 has no final layout and is not signed
-off. Its record is `runs/m5_release_1_1.rst`.
+routed top by script, routes it, and signs it off with
+`signoff/cpr_top_eco.toml`. Run m6-eco, on the build of run m6-rebuild,
+passes every check of that sign-off but one goal: the route is the full
+reroute, so 9,666 nets are rerouted against a goal of 300, and the verdict
+is SIGNOFF OPEN, not PASS. Flat timing, the own scripts, the hand-off views
+(run m6-handoff) and the gate-level deskew simulation (run m6-gatesim) of the
+changed top are given below. Its record is `runs/m6_release_1_1.rst`; the
+earlier tries are in `runs/m5_release_1_1.rst`.
 
 ## Targets and measured results
 
@@ -65,6 +74,22 @@ at SS and FF.
 | Mutants (all / control) | 85% / 70% | partition 100% / 100%; top 96.7% / 95% |
 | DRC / router markers | 0 | 0 / 0 at both levels |
 | Hand-off arcs, model against flat | within 8 ps | within 1.6 ps, 72 arcs at SS, TT and FF (run m4-handoff) |
+
+Release 1.1 against its targets, from run m6-eco unless another run is
+named. Its sign-off verdict is SIGNOFF OPEN (one goal open), so none of
+these figures is signed off.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, every clock and mode | slack >= 0 (aim +10 ps) | top +15.5 ps (`out2_data[61]`); flat +22.1 ps |
+| Hold at FF, every clock and mode | slack >= 0 (aim +5 ps) | top +9.8 ps; flat +7.7 ps |
+| Flat insertion / skew | 595 ps / 100 ps | 525.0 ps (axi_clk) / 63.6 ps (core_clk) at SS |
+| ECO goals | cells added <= 130, removed 0, moved 0, nets rerouted <= 300 | 86, 0, 0 (15 resized to SLVT), 9,666: missed |
+| Static IR drop, top | 2.0% | 1.65% |
+| Coverage (lines / branches) | 90% / 90% | 99.5% / 96.3% |
+| Mutants (all / control) | 85% / 70% | 96.7% / 95% |
+| DRC / router markers | 0 | 0 / 0 |
+| Hand-off arcs, model against flat | within 8 ps | within 1.6 ps, 72 arcs (run m6-handoff) |
 
 ## Using it
 
@@ -119,9 +144,11 @@ where either is missing.
 - `doc/integration.rst`: handing `cpr_top` over to chip integration.
 - `doc/handoff.rst`: the hand-off views that `make handoff` writes.
 - `doc/gatesim.rst`: the gate-level deskew simulation.
+- `doc/eco.rst`: release 1.1's change and how `make eco` makes it.
 - `runs/m1_placement.rst`, `runs/m2_first_pass.rst`, `runs/m3_closure.rst`,
-  `runs/m4_release.rst`: run records with pictures and report excerpts under
-  `runs/m1` to `runs/m4`.
+  `runs/m4_release.rst`, `runs/m5_release_1_1.rst`, `runs/m6_release_1_1.rst`:
+  run records with pictures and report excerpts under `runs/m1` to
+  `runs/m6`.
 
 ## RTL freeze
 
@@ -169,44 +196,48 @@ Closed:
   checks pass (run m4-handoff); release 1.0 at commit 1972efd.
 - Release 1.1 work: the change specified in the interface and the
   specification and reviewed before the patch (review rows E1 to E5 and P1
-  to P6); the patches in `eco/`; the seven new scenarios, which fail on the
-  1.0 RTL and pass on 1.1, with coverage of 99.5% lines and 96.3% branches and
+  to P6); the patches in `eco/`; nine new scenarios, which fail on the 1.0
+  RTL and pass on 1.1, with coverage of 99.5% lines and 96.3% branches and
   mutants of 96.7% (all) and 95% (control) on the ECO configuration, in CI;
   the release's checksums and `make eco`'s start check with its failing case
-  in CI; the cause of the top's run-to-run difference (run m5-cts).
+  in CI.
+- The top's stage 7 repeats release 1.0: make runs it again while it ends in
+  the other mirroring (run m5-cts found the cause), and a clean build on
+  another machine gave release 1.0 bit for bit (run m6-rebuild).
+- Release 1.1's layout: `make eco` edits, routes and finishes the changed
+  top with no 1.0 cell moved, and every check of its sign-off passes but the
+  `nets_rerouted` goal; flat timing, the own scripts and the hand-off checks
+  pass on it (runs m6-eco and m6-handoff).
 
 Open:
 
-- Release 1.1 is not signed off: no sign-off run of `cpr_top_eco` has passed
-  (`signoff/pending`), and its hand-off views and gate-level deskew simulation
-  on the changed netlist have not passed.
-- The ECO's route is the full reroute in the released guides, so
-  `nets_rerouted` is far over its goal of 300: three incremental tries
-  (m5-eco-try1 to m5-eco-try3) ended with 148 to 201 markers near the new
-  cells that the router did not move.
-- The top's stage 7 does not repeat: from one placed database it gives
-  either of two clock-tree databases (run m5-cts), since the tool's
-  mirroring step orders its nets by their addresses. A clean rebuild of
-  release 1.0 (run m5-rebuild) gave the other one twice, so it cannot match
-  the release's checksums, and `make eco` stops there as it must. Release
-  1.1 was therefore made in the build of run m4-signoff, not in a clean
-  checkout with an empty build. A deterministic stage 7 (without the
-  mirroring, or with address randomization off) changes the layout and needs
-  a release 1.0.1 first, which has not been made.
+- Release 1.1 is not signed off: the sign-off of `cpr_top_eco` ends SIGNOFF
+  OPEN, since the ECO's route is the full reroute and 9,666 nets are
+  rerouted against a goal of 300 (`signoff/pending`). Four incremental
+  routes (m5-eco-try1 to m5-eco-try3, m6-eco-try2) ended on floors of 80 to
+  201 markers. Release 1.1 is therefore not released.
+- No single run from a clean checkout at one commit has made 1.1: run
+  m6-eco's build started at 544a0b0 and took the ECO's fixes as they landed,
+  up to c41a72d (run record `runs/m6_release_1_1.rst`), and its edit stage
+  was reused from 0f0580c by its stamp.
+- The gate-level deskew simulation of 1.1 ran on the patched gate-level
+  bench in run m6-gatesim (below); 1.0's bench fails it on LOCK_LOST, which
+  the traffic sets, and the patched bench checks LOCK_LOST only on disabled
+  lanes.
 - With the 1.0 lock detector a single block with a large phase error drops
   the lock, so in the benches' traffic LOCK_LOST sets on every lane (14 to 33
-  losses a run). A loss that a master change's load causes, and a clear of
-  EB_ERR or DSK_ERR meeting a new event, are not shown by a test; the
-  scenarios' own limits are listed in the test plan.
+  losses a run). A clear of DSK_ERR meeting a new event is not shown by a
+  test; the scenarios' own limits are listed in the test plan.
 - `EB_DEPTH` is 8, the smallest allowed, and the partition is 4,168 logic
   cells (17%) over its 24,000-cell estimate: the eight rotators' 32
   multipliers are about half of it. Function is kept as specified.
 - Two top mutants survive (22 and 97) in 1.0 and in 1.1, each listed with
   its reason in the test plan.
-- The sign-off runs of both releases ran in clones outside the project tree,
-  where `signoff` finds no locked limits to compare (lock: not applicable);
-  `make release` (run m4-release) and the function checks of
-  `cpr_top_eco` in the project tree compare them and pass.
+- The sign-off runs of `make signoff` and `make eco` ran in clones outside
+  the project tree, where `signoff` finds no locked limits to compare (lock:
+  not applicable). `make release` (run m4-release) and the sign-off of
+  `cpr_top_eco` run again in the project tree on run m6-eco's build compare
+  them, and the lock passes.
 - Known function limits: pull-in only +/-2 MHz with shift gains; false lock
   near 28 deg with hard decisions; buffer RUN margin one lane cycle at depth
   8. Weaknesses that the top scenarios found are listed in the test plan.
