@@ -250,7 +250,10 @@ P6. The E rows are the findings that shaped the plan.
        nets of any cell that DRT-1231 names and routes again, five times at
        most; the full reroute is the written fallback.
      - the ECO's route report (``E2_route.txt``)
-     - open
+     - open: the DRT-1231 stops are cleared, but four incremental routes
+       ended on floors of 80 to 201 markers, so the full reroute is the
+       default; run m6-eco routed to 0 markers and misses the
+       ``nets_rerouted`` goal
    * - E2
      - LOCK_LOST at [8:5] would straddle byte 0 and byte 1, so no byte
        strobe clears it alone, and bits 5 to 7 would add a mux source to the
@@ -293,14 +296,14 @@ P6. The E rows are the findings that shaped the plan.
      - The change plan and the integration guide give each chain's length
        and polarity.
      - scan flush of the changed top
-     - open
+     - closed: scan flush of chains 20 and 22 in run m6-eco
    * - P2
      - With 1.0's chain list the scan flush finds the 22 new flops in no
        chain.
      - medium
      - The edit writes the changed chain list, which the scan flush reads.
      - scan flush of the changed top
-     - open
+     - closed: scan flush of every top chain in run m6-eco
    * - P3
      - The fallback route moves every wire (about 20,000 nets) and misses
        the ``nets_rerouted`` goal.

@@ -46,6 +46,15 @@ Inputs, as make variables:
      - 4: simulations at once, and the threads of the SDF writer
    * - ``GATESIM_DIR``
      - ``build/gatesim``
+   * - ``GATESIM_BENCH``
+     - ``tb/gate/cpr_top_gate_tb.sv``
+
+``make -C flow gatesim-eco`` runs both targets on release 1.1's changed top
+with the patched copy's bench (``build/eco/source``). Its patch checks
+ERROR after the traffic outside LOCK_LOST, which the traffic's lock losses
+set and this bench does not model, and checks that no disabled lane's
+LOCK_LOST bit is set; with 1.0's bench, case ``lane0_plus3`` failed at SS on
+LOCK_LOST of lanes 0 and 3 (run m6-gatesim).
 
 No target builds its inputs: a missing one stops the run (exit 2). The
 runner ``scripts/gatesim/gatesim.py`` also runs on its own (``--help``). It

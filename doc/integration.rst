@@ -21,12 +21,14 @@ Release 1.1
 
 Release 1.1 will replace the layout of release 1.0 with the same top after
 a functional ECO of its register file (Greenfinch-CPR release 1.1 change).
-It is not signed off yet, and until it is, release 1.0's views are the ones
+It is not signed off: its sign-off run (m6-eco) passes every check but the
+goal on rerouted nets, since the ECO routes every net again, so its verdict
+is SIGNOFF OPEN. Until 1.1 is signed off, release 1.0's views are the ones
 to integrate. The outline, the pins and their order, the partitions, the
 SRAMs, the clock pins and the supply straps stay those of 1.0, and the edit
 moves no 1.0 cell, so everything in this guide holds for 1.1 except what
-this section says. Take 1.1's views from ``make handoff-eco``
-(``build/eco/handoff``) once it is signed off.
+this section says. ``make handoff-eco`` (``build/eco/handoff``) writes 1.1's
+views, and their checks pass (run m6-handoff).
 
 * Software: ERROR reads cleared from the first ``axi_clk`` edge after the
   clear, and ERROR[11:8] is LOCK_LOST (Greenfinch-CPR interface, Register
@@ -35,8 +37,10 @@ this section says. Take 1.1's views from ``make handoff-eco``
 * Scan: chains 20 and 22 are longer and change polarity (section Scan). A
   tester program made for 1.0 must be generated again.
 * Timing: the figures of the ports and clocks in this guide are 1.0's. The
-  ECO routes every signal net again, so 1.1's own figures come from its
-  sign-off run, which has not been made yet (run record of run m5-eco).
+  ECO routes every signal net again and swaps 15 cells of the address read
+  path to SLVT, so take 1.1's own figures from its views: in run m6-eco the
+  top's worst setup at SS is +15.5 ps and its worst hold at FF +9.8 ps, and
+  the flat insertion at SS is 525.0 ps with 63.6 ps of skew.
 
 
 Outline and pins
