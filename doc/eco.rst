@@ -125,8 +125,9 @@ The 1.0 RTL and scripts stay as they are, so that ``make signoff`` builds the
    ``ECO_ROUTE = incremental``, with the full reroute following in a
    session of its own when markers stay. Four incremental tries ended on
    floors of 80 to 201 markers, so the fallback became the default: it
-   moves every wire (about 20,000 nets), and the run misses its
-   ``nets_rerouted`` goal, which stands in ``signoff/pending``.
+   routes every signal net again, sign-off counts 9,666 of them rerouted
+   (run m6-eco), and the run misses its ``nets_rerouted`` goal, which
+   stands in ``signoff/pending``.
 6. It screens the new and changed paths for hold on placement estimates at
    the edit, with 15 ps of margin, and puts hold buffers in front of those
    that fall short.
