@@ -49,3 +49,4 @@ m6-eco-try3,2026-12-24,eb6e236,cpr_top,make eco in the build of run m6-rebuild,E
 m6-eco-try4,2026-12-24,33fb669,cpr_top,make eco in the build of run m6-rebuild,ECO sign-off (stopped),-6.2 top (SS),,+9.8 top (FF),0,0,,new nets remade in the incremental global route and routed; sign-off failed only setup at SS on s_axi_araddr[5] to s_axi_rdata[2]_reg (+13.7 ps in 1.0; 20 ps in the rerouted read mux buffers); a swap session gave +15.7 ps with 15 SLVT cells
 m6-eco,2026-12-24,c41a72d (edit reused from 0f0580c),cpr_top_eco,make eco in the build of run m6-rebuild,full ECO sign-off,15.5 top (SS); flat 22.1,0,9.8 top (FF); flat 7.7,0,0,2504.4 top cells um2,MAKE ECO FAIL on one miss: SIGNOFF OPEN (28 checks pass; goal nets_rerouted 9666 against 300); 86 cells added 0 removed 0 moved 15 resized; flat timing and every own script pass; project-tree run: lock PASS and SIGNOFF OPEN (29 passed); runs/m6
 m6-handoff,2026-12-24,c41a72d,cpr_top_eco,make handoff-eco on the build of run m6-eco,hand-off views,,,,,,,HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.6 ps of flat timing; bad case fails; route test of the abstract passes and its bad case fails
+m6-ci2,2026-12-24,edfc57a,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,rc 0 in 19 minutes with the gate-level simulation of run m6-gatesim on the machine

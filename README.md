@@ -105,8 +105,9 @@ failing case), the floorplan check's failing case, every own measurement
 script on its failing case (`make -C flow checks-bad`), `signoff run
 --early` at both levels, the start check of `make eco` on its failing case
 (`make -C flow eco-start-bad`), and release 1.1's bench scenarios on the 1.0
-RTL, where each must fail (`make -C flow eco-bench-on-1-0`). It takes
-about 35 minutes.
+RTL, where each must fail (`make -C flow eco-bench-on-1-0`). It took 19
+minutes in a clean clone with a gate-level simulation beside it (run
+m6-ci2).
 
 | Command | Does |
 |---|---|
