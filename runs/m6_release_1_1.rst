@@ -192,3 +192,33 @@ drop (``runs/m6/eco_summary.txt``).
 and its checks passed: 72 arcs at SS, TT and FF within 1.6 ps of flat
 timing, the shifted-arc bad case failing, and the route test of the
 abstract passing with its bad case failing.
+
+``make -C flow gatesim-eco`` (run m6-gatesim) simulated the changed top's
+netlist with the released partition's, at SS and FF delays. A first run
+with 1.0's gate-level bench failed case ``lane0_plus3`` at SS: ERROR read
+``00000900`` after the traffic, LOCK_LOST of lanes 0 and 3, which the
+traffic's lock losses set and which 1.0's bench, written when those bits
+read 0, took for an error. It was stopped after 5 of the SS cases. The
+bench's release 1.1 patch checks ERROR outside LOCK_LOST and that no
+disabled lane's LOCK_LOST bit is set; with it, all 26 runs passed and the
+bad case (a lane at -4) failed as it must, in 2,330 s and 588 s at 8
+simulations at once (``runs/m6/gatesim_m6-gatesim.txt``). The gate-level
+bench does not predict LOCK_LOST.
+
+
+What was not run or did not pass
+--------------------------------
+
+* ``cpr_top_eco`` is not signed off: its verdict is SIGNOFF OPEN on the
+  ``nets_rerouted`` goal (9,666 against 300), in the build and in the
+  project tree alike.
+* No single run from a clean checkout at one commit made release 1.1. Run
+  m6-eco's build started at 544a0b0 and took each fix as it landed, up to
+  c41a72d, and its edit stage was reused from 0f0580c by its stamp. The
+  layout stages of 1.0 did not change over those commits.
+* The project-tree sign-off of ``cpr_top`` 1.0 was not run again; run
+  m6-rebuild's figures equal release 1.0's, whose release run compared the
+  lock (run m4-release).
+* The incremental route's marker floor (Metal Spacing of 1.0 clock and
+  delay-chain nets to the supply rails at cells that the edit did not
+  touch) was not explained.

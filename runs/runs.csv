@@ -50,3 +50,4 @@ m6-eco-try4,2026-12-24,33fb669,cpr_top,make eco in the build of run m6-rebuild,E
 m6-eco,2026-12-24,c41a72d (edit reused from 0f0580c),cpr_top_eco,make eco in the build of run m6-rebuild,full ECO sign-off,15.5 top (SS); flat 22.1,0,9.8 top (FF); flat 7.7,0,0,2504.4 top cells um2,MAKE ECO FAIL on one miss: SIGNOFF OPEN (28 checks pass; goal nets_rerouted 9666 against 300); 86 cells added 0 removed 0 moved 15 resized; flat timing and every own script pass; project-tree run: lock PASS and SIGNOFF OPEN (29 passed); runs/m6
 m6-handoff,2026-12-24,c41a72d,cpr_top_eco,make handoff-eco on the build of run m6-eco,hand-off views,,,,,,,HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.6 ps of flat timing; bad case fails; route test of the abstract passes and its bad case fails
 m6-ci2,2026-12-24,edfc57a,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,rc 0 in 19 minutes with the gate-level simulation of run m6-gatesim on the machine
+m6-gatesim,2026-12-24,eb4b137 (layout of run m6-eco),cpr_top_eco+cpr_subc,make -C flow gatesim-eco GATESIM_JOBS=8 on the build of run m6-eco,gate-level simulation,,,,,,,GATESIM PASS 26 of 26 with the release 1.1 gate bench patch; bad_minus4 fails as it must; a first run with 1.0's bench failed lane0_plus3 at SS on LOCK_LOST (ERROR 00000900) and was stopped; runs/m6/gatesim_m6-gatesim.txt

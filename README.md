@@ -90,6 +90,7 @@ these figures is signed off.
 | Mutants (all / control) | 85% / 70% | 96.7% / 95% |
 | DRC / router markers | 0 | 0 / 0 |
 | Hand-off arcs, model against flat | within 8 ps | within 1.6 ps, 72 arcs (run m6-handoff) |
+| Deskew range, gate level | +/-3 cycles | 26 of 26 runs pass at SS and FF delays; a lane at -4 fails (run m6-gatesim) |
 
 ## Using it
 
@@ -208,7 +209,9 @@ Closed:
 - Release 1.1's layout: `make eco` edits, routes and finishes the changed
   top with no 1.0 cell moved, and every check of its sign-off passes but the
   `nets_rerouted` goal; flat timing, the own scripts and the hand-off checks
-  pass on it (runs m6-eco and m6-handoff).
+  pass on it (runs m6-eco and m6-handoff), and the gate-level deskew
+  simulation of its netlist passes 26 of 26 runs and fails its bad case
+  (run m6-gatesim).
 
 Open:
 
@@ -221,10 +224,10 @@ Open:
   m6-eco's build started at 544a0b0 and took the ECO's fixes as they landed,
   up to c41a72d (run record `runs/m6_release_1_1.rst`), and its edit stage
   was reused from 0f0580c by its stamp.
-- The gate-level deskew simulation of 1.1 ran on the patched gate-level
-  bench in run m6-gatesim (below); 1.0's bench fails it on LOCK_LOST, which
-  the traffic sets, and the patched bench checks LOCK_LOST only on disabled
-  lanes.
+- The gate-level bench does not model LOCK_LOST: release 1.1's patch of it
+  checks ERROR after the traffic outside LOCK_LOST and only that no
+  disabled lane's bit is set. With 1.0's bench, case `lane0_plus3` failed on
+  LOCK_LOST of lanes 0 and 3 (run m6-gatesim).
 - With the 1.0 lock detector a single block with a large phase error drops
   the lock, so in the benches' traffic LOCK_LOST sets on every lane (14 to 33
   losses a run). A clear of DSK_ERR meeting a new event is not shown by a
