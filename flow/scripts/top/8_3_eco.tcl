@@ -204,9 +204,10 @@ $rerouted nets routed again from no wires; router markers after the last iterati
 write_report 8_3_eco_round$round.txt [join $lines "\n"]
 
 # Written before extraction, which drops the router's patches; a database
-# with markers is kept under another name, for inspection
+# with markers goes to the reroute rounds (8_3_reroute.tcl) under another name
 if {$markers} {
   write_db [stage_path 8_3_eco_markers.odb]
-  error "ECO: $markers router markers left; see [report_path 8_3_eco_drc.rpt]"
+  puts "ECO: $markers router markers left; see [report_path 8_3_eco_drc.rpt]"
+} else {
+  write_db $::env(ECO_OUTPUT)
 }
-write_db $::env(ECO_OUTPUT)
