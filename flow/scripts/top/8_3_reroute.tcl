@@ -2,10 +2,13 @@
 
 source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 
-# One round a session, as in stage 8.2
+# One round a session, as in stage 8.2, but every net routed afresh
 # Run m9-r13f's first ECO round ended with one M4 marker at u_sc1's east
-# face after 64 iterations; stage 8.2's rounds clear such markers in a new
-# session (run m9-probe-reroute).
+# face after 64 iterations. A route of the marked nets alone, with the other
+# nets' wires kept, stopped on DRT-1231 at pins far from it whose
+# neighbours the ECO had changed (run m9-probe-eco-reroute): the new
+# session finds other access points than the ECO's. So every net is routed
+# again from no wires, as in the ECO's own route.
 set eco_round $::env(ECO_ROUND)
 set round $::env(REROUTE_ROUND)
 if {$round == 1} {
@@ -26,29 +29,46 @@ if {!$markers} {
 file rename -force $report [report_path 8_3_eco_drc_round${eco_round}_reroute$round.rpt]
 
 # Block each marker's box, grown by the round's margin, on its layer
+# A box at a partition's or SRAM's face is left open: the pin there can
+# only be reached on that layer, from outside the macro.
 set margin [lindex {0.1 0.2 0.4} [expr {$round - 1}]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set blockages {}
+set open_boxes 0
 foreach box $boxes {
   lassign $box layer_name x1 y1 x2 y2
   set layer [$tech findLayer $layer_name]
   if {$layer eq "NULL"} {
     error "ECO round $eco_round, reroute round $round: no layer $layer_name of a marker"
   }
-  lappend blockages [odb::dbObstruction_create $block $layer \
-    [dbu [expr {$x1 - $margin}]] [dbu [expr {$y1 - $margin}]] \
+  set grown [list [dbu [expr {$x1 - $margin}]] [dbu [expr {$y1 - $margin}]] \
     [dbu [expr {$x2 + $margin}]] [dbu [expr {$y2 + $margin}]]]
+  set at_macro 0
+  foreach macro $macro_boxes {
+    if {[lindex $grown 0] <= [lindex $macro 2] && [lindex $grown 2] >= [lindex $macro 0] &&
+        [lindex $grown 1] <= [lindex $macro 3] && [lindex $grown 3] >= [lindex $macro 1]} {
+      set at_macro 1
+    }
+  }
+  if {$at_macro} {
+    incr open_boxes
+    continue
+  }
+  lappend blockages [odb::dbObstruction_create $block $layer {*}$grown]
 }
 
-# Strip the marked nets
-# A supply net stays: its straps are special wires, not the router's.
-foreach net_name $marked_nets {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "ECO round $eco_round, reroute round $round: no net $net_name of a marker"
-  }
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+# Strip every signal net
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
 
 # Detailed route
@@ -73,7 +93,8 @@ lassign [read_markers $report] markers_after nets_after boxes_after
 write_report 8_3_eco_round${eco_round}_reroute$round.txt [join [list \
   "Reroute round $round of ECO round $eco_round" \
   "markers before: $markers, nets: $marked_nets" \
-  "blockage margin: $margin um" \
+  "blockage margin: $margin um; boxes left open at a macro's face: $open_boxes" \
+  "nets routed again from no wires: $rerouted" \
   "router markers after the last iteration: $markers_after" ""] "\n"]
 
 # The last round with markers left stops the flow
