@@ -1374,6 +1374,16 @@ Stages
        cells, the changed nets routed again, fill again;
        ``reports/8_3_eco.txt`` (every round's report) and
        ``8_3_eco_drc.rpt``
+   * - 8.3 reroute rounds, while an ECO round's route leaves markers (at
+       most three)
+     - ``8_3_reroute.tcl``, a session a round
+     - the ECO round's database
+     - each marker's box blocked on its layer as in the 8.2 rounds, except
+       a box at a partition's or SRAM's face, which stays open; every
+       signal net routed again from no wires; the round's input report kept
+       as ``reports/8_3_eco_drc_round<k>_reroute<n>.rpt`` and its figures
+       in ``8_3_eco_round<k>_reroute<n>.txt``; markers left after round 3
+       stop the stage, with the database kept as ``8_3_eco_markers.odb``
    * - 9 final
      - ``9_final.tcl``, ``merge_gds.py``
      - ``9_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
@@ -1478,8 +1488,8 @@ rounds of repair, then a last session that only measures. A round:
    cells off the macros and legalizes them alone;
 #. ends the incremental global route, fills again, destroys the wires of
    every signal net and routes them all in detail in their guides (at most
-   64 iterations), as stage 8.2 does; markers left stop the stage, with the
-   database kept as ``8_3_eco_markers.odb``.
+   64 iterations), as stage 8.2 does; markers left go to the 8.3 reroute
+   rounds, a session each, which route every signal net again.
 
 The last round's database becomes ``8_3_eco.odb``. When the measuring
 session still finds a failure, its report says so and the stage ends
@@ -1500,6 +1510,16 @@ pass cleared. Hence the port nets stay as they are, and every net is routed
 afresh, which stage 8.2 does without either fault. Routed wires can take a
 net over its slew limit at FF, where the Liberty limit is tightest, which is
 why each round runs ``repair_design`` first.
+
+The reroute rounds after an ECO round route every net again too. In run
+m9-r13f the first ECO round's route left one M4 marker at ``u_sc1``'s pin
+face, and a route of the marked net alone on that database, with the other
+wires kept, stopped on DRT-1231 at two flops far from it, with and without
+``-no_pin_access`` (run m9-probe-eco-reroute): the new session found other
+access points than the ECO's session for cells whose neighbours had
+changed. A blockage at a macro's face would close the only way in to the
+pin there, so such a box stays open and the new session's own route is the
+change.
 
 Settings
 ^^^^^^^^
