@@ -1380,7 +1380,8 @@ Stages
      - the ECO round's database
      - each marker's box blocked on its layer as in the 8.2 rounds, except
        a box at a partition's or SRAM's face, which stays open; every
-       signal net routed again from no wires; the round's input report kept
+       signal net routed again from no wires, the net order seeded by the
+       round; the round's input report kept
        as ``reports/8_3_eco_drc_round<k>_reroute<n>.rpt`` and its figures
        in ``8_3_eco_round<k>_reroute<n>.txt``; markers left after round 3
        stop the stage, with the database kept as ``8_3_eco_markers.odb``
@@ -1515,11 +1516,12 @@ The reroute rounds after an ECO round route every net again too. In run
 m9-r13f the first ECO round's route left one M4 marker at ``u_sc1``'s pin
 face, and a route of the marked net alone on that database, with the other
 wires kept, stopped on DRT-1231 at two flops far from it, with and without
-``-no_pin_access`` (run m9-probe-eco-reroute): the new session found other
-access points than the ECO's session for cells whose neighbours had
-changed. A blockage at a macro's face would close the only way in to the
-pin there, so such a box stays open and the new session's own route is the
-change.
+``-no_pin_access`` (run m9-probe-eco-reroute). A blockage at a macro's face
+would close the only way in to the pin there, so such a box stays open.
+Routed afresh in a new session with nothing changed, the same probe
+repeated the ECO round's route marker count for marker count; hence each
+round seeds the router's net order with its number (``-or_seed``, with
+``-or_k 1``).
 
 Settings
 ^^^^^^^^

@@ -4,11 +4,10 @@ source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 
 # One round a session, as in stage 8.2, but every net routed afresh
 # Run m9-r13f's first ECO round ended with one M4 marker at u_sc1's east
-# face after 64 iterations. A route of the marked nets alone, with the other
-# nets' wires kept, stopped on DRT-1231 at pins far from it whose
-# neighbours the ECO had changed (run m9-probe-eco-reroute): the new
-# session finds other access points than the ECO's. So every net is routed
-# again from no wires, as in the ECO's own route.
+# face after 64 iterations. A route of the marked net alone, with the other
+# nets' wires kept, stopped on DRT-1231 at pins of two flops far from it
+# (run m9-probe-eco-reroute). So every net is routed again from no wires,
+# as in the ECO's own route.
 set eco_round $::env(ECO_ROUND)
 set round $::env(REROUTE_ROUND)
 if {$round == 1} {
@@ -71,10 +70,12 @@ foreach net [$block getNets] {
   incr rerouted
 }
 
-# Detailed route
+# Detailed route, with the net order seeded by the round
+# Without a seed the new session repeated the ECO round's route iteration
+# for iteration (run m9-probe-eco-reroute), so an open box changes nothing.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $report -droute_end_iter 64 \
-  -drc_report_iter_step 10 -verbose 1
+  -or_seed $round -or_k 1 -drc_report_iter_step 10 -verbose 1
 
 # Remove the blockages
 foreach blockage $blockages {
