@@ -1378,10 +1378,10 @@ Stages
        most three)
      - ``8_3_reroute.tcl``, a session a round
      - the ECO round's database
-     - each marker's box blocked on its layer as in the 8.2 rounds, except
-       a box at a partition's or SRAM's face, which stays open; every
-       signal net routed again from no wires, the net order seeded by the
-       round; the round's input report kept
+     - each marker's box blocked on its layer, grown as in the 8.2 rounds
+       but by half as much, down to none, while it would come within 0.05
+       um of a partition's, an SRAM's or the die's signal pin; every
+       signal net routed again from no wires; the round's input report kept
        as ``reports/8_3_eco_drc_round<k>_reroute<n>.rpt`` and its figures
        in ``8_3_eco_round<k>_reroute<n>.txt``; markers left after round 3
        stop the stage, with the database kept as ``8_3_eco_markers.odb``
@@ -1516,12 +1516,13 @@ The reroute rounds after an ECO round route every net again too. In run
 m9-r13f the first ECO round's route left one M4 marker at ``u_sc1``'s pin
 face, and a route of the marked net alone on that database, with the other
 wires kept, stopped on DRT-1231 at two flops far from it, with and without
-``-no_pin_access`` (run m9-probe-eco-reroute). A blockage at a macro's face
-would close the only way in to the pin there, so such a box stays open.
-Routed afresh in a new session with nothing changed, the same probe
-repeated the ECO round's route marker count for marker count; hence each
-round seeds the router's net order with its number (``-or_seed``, with
-``-or_k 1``).
+``-no_pin_access`` (run m9-probe-eco-reroute). Routed afresh in a new
+session with nothing blocked, the probe repeated the ECO round's route
+marker count for marker count, to the same marker; with the router's net
+order seeded (``-or_seed 1 -or_k 1``) it stalled at 10 markers. The marker's
+box is therefore blocked, but it lies between two pins of the partition's
+face, which can only be reached on M4 from outside the macro, so its
+growth shrinks until it keeps 0.05 um from every such pin.
 
 Settings
 ^^^^^^^^

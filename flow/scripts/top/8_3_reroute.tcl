@@ -7,7 +7,9 @@ source $::env(FLOW_DIR)/scripts/top/top_common.tcl
 # face after 64 iterations. A route of the marked net alone, with the other
 # nets' wires kept, stopped on DRT-1231 at pins of two flops far from it
 # (run m9-probe-eco-reroute). So every net is routed again from no wires,
-# as in the ECO's own route.
+# as in the ECO's own route. Routed so with nothing blocked, the probe
+# repeated the ECO round's route to the same marker; with the net order
+# seeded it stalled at 10 markers. A blockage at the marker is the change.
 set eco_round $::env(ECO_ROUND)
 set round $::env(REROUTE_ROUND)
 if {$round == 1} {
@@ -28,38 +30,57 @@ if {!$markers} {
 file rename -force $report [report_path 8_3_eco_drc_round${eco_round}_reroute$round.rpt]
 
 # Block each marker's box, grown by the round's margin, on its layer
-# A box at a partition's or SRAM's face is left open: the pin there can
-# only be reached on that layer, from outside the macro.
+# The growth halves, down to none, while the box would come within 0.05 um
+# of a partition's, an SRAM's or the die's signal pin: the pins at a macro's
+# face can only be reached on their layer, from outside the macro.
 set margin [lindex {0.1 0.2 0.4} [expr {$round - 1}]]
-set macro_boxes {}
+set pin_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set blockages {}
-set open_boxes 0
-foreach box $boxes {
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc grown_box {box growth} {
   lassign $box layer_name x1 y1 x2 y2
-  set layer [$tech findLayer $layer_name]
-  if {$layer eq "NULL"} {
-    error "ECO round $eco_round, reroute round $round: no layer $layer_name of a marker"
-  }
-  set grown [list [dbu [expr {$x1 - $margin}]] [dbu [expr {$y1 - $margin}]] \
-    [dbu [expr {$x2 + $margin}]] [dbu [expr {$y2 + $margin}]]]
-  set at_macro 0
-  foreach macro $macro_boxes {
-    if {[lindex $grown 0] <= [lindex $macro 2] && [lindex $grown 2] >= [lindex $macro 0] &&
-        [lindex $grown 1] <= [lindex $macro 3] && [lindex $grown 3] >= [lindex $macro 1]} {
-      set at_macro 1
+  return [list [dbu [expr {$x1 - $growth}]] [dbu [expr {$y1 - $growth}]] \
+    [dbu [expr {$x2 + $growth}]] [dbu [expr {$y2 + $growth}]]]
+}
+proc touches_pin {grown pin_boxes} {
+  lassign $grown x1 y1 x2 y2
+  set clearance [dbu 0.05]
+  foreach pin $pin_boxes {
+    lassign $pin px1 py1 px2 py2
+    if {$x1 < $px2 + $clearance && $x2 > $px1 - $clearance &&
+        $y1 < $py2 + $clearance && $y2 > $py1 - $clearance} {
+      return 1
     }
   }
-  if {$at_macro} {
-    incr open_boxes
-    continue
+  return 0
+}
+set blockages {}
+set growths {}
+foreach box $boxes {
+  set layer [$tech findLayer [lindex $box 0]]
+  if {$layer eq "NULL"} {
+    error "ECO round $eco_round, reroute round $round: no layer [lindex $box 0] of a marker"
   }
-  lappend blockages [odb::dbObstruction_create $block $layer {*}$grown]
+  set growth $margin
+  while {$growth > 0.01 && [touches_pin [grown_box $box $growth] $pin_boxes]} {
+    set growth [expr {$growth / 2.0}]
+  }
+  if {$growth <= 0.01} {
+    set growth 0.0
+  }
+  lappend growths $growth
+  lappend blockages [odb::dbObstruction_create $block $layer {*}[grown_box $box $growth]]
 }
 
 # Strip every signal net
@@ -70,12 +91,10 @@ foreach net [$block getNets] {
   incr rerouted
 }
 
-# Detailed route, with the net order seeded by the round
-# Without a seed the new session repeated the ECO round's route iteration
-# for iteration (run m9-probe-eco-reroute), so an open box changes nothing.
+# Detailed route
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $report -droute_end_iter 64 \
-  -or_seed $round -or_k 1 -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -verbose 1
 
 # Remove the blockages
 foreach blockage $blockages {
@@ -94,7 +113,7 @@ lassign [read_markers $report] markers_after nets_after boxes_after
 write_report 8_3_eco_round${eco_round}_reroute$round.txt [join [list \
   "Reroute round $round of ECO round $eco_round" \
   "markers before: $markers, nets: $marked_nets" \
-  "blockage margin: $margin um; boxes left open at a macro's face: $open_boxes" \
+  "blockage margin: $margin um; growth of each box: $growths um" \
   "nets routed again from no wires: $rerouted" \
   "router markers after the last iteration: $markers_after" ""] "\n"]
 
