@@ -245,5 +245,51 @@ ECO's first round (stage 8.3) read the extracted top with setup at SS of
 margin. Its repair resized 10 cells (8 of them to a faster threshold
 voltage) for setup +13.2 ps and added 24 hold buffers for hold +8.2 ps at
 the estimate of that session, then began the detailed route of every
-signal net. That route, the ECO's next measuring round, the final stage and
-both sign-off runs were still to come when this record was written.
+signal net.
+
+The session ended during that route, and the next one continued the same
+clone with ``make signoff``: the stamps, which hash each stage's inputs,
+found the partition and the top up to stage 8.2 unchanged and started at
+stage 8.3. The ECO round's route ended after 64 iterations (62 minutes)
+with one marker, Metal Spacing on M4 between ``dl_rdata[139]`` and
+``u_sc1`` at (109.80, 130.27) um, where the net's wire ends 61 nm short of
+the partition's M4 obstruction beside its pin, and the stage stopped there
+as it then did on any marker.
+
+m9-probe-eco-reroute: a reroute for the ECO's markers
+-----------------------------------------------------
+
+On that round's ``8_3_eco_markers.odb``, in a new session on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Result
+   * - stage 8.2's reroute: the box grown by 0.1 um blocked on M4, the
+       marked net's wires removed, the other nets' wires kept
+     - stopped on DRT-1231 in the first iteration, at
+       ``out2_data[55]_reg/SE`` (35.7, 77.8) um and
+       ``dl_rdata[139]_reg/SI`` (111.1, 131.8) um
+   * - the same with ``-no_pin_access``
+     - the same stop at the same pins
+   * - every signal net's wires removed, no blockage
+     - the ECO round's own route, marker count for marker count (7,655,
+       1,694, 1,233, 294, 261, 191, 176, 174 and 173 in iterations 1 to
+       9), to the same one marker
+   * - the same with the net order seeded (``-or_seed 1 -or_k 1``)
+     - another route: 7,734, 1,838, 1,292, 271, 183, 168, 164, 164 and 164
+       markers in iterations 1 to 9, then 10 from the 23rd to the 41st,
+       most of them M4 spacing at ``u_sc1``'s face; stopped
+
+The marker lies between two of ``u_sc1``'s M4 pins on its east face,
+``dl_rdata[0]`` and ``dl_rdata[1]`` at y = 130.03 and 130.37 um; the
+partition's M4 obstruction covers its whole outline, so those pins can only
+be reached on M4 from the east. The ECO now runs up to three reroute rounds
+when its route leaves markers, a session each: every signal net routed again
+from no wires, with each marker's box blocked on its layer and grown by 0.1,
+0.2 or 0.4 um, the growth halved while the box comes within 0.05 um of a
+macro's or the die's signal pin (12.5 nm here). The commits on the way,
+1a58910, b7d654f, d1d0854 and be71e0e, each restarted m9-r13f's stage 8.3
+through the flow's stamps; the first three are replaced by the last.
+
