@@ -1379,7 +1379,7 @@ Stages
      - ``8_3_reroute.tcl``, a session a round
      - the ECO round's database
      - each marker's box blocked on its layer, grown as in the 8.2 rounds
-       but by half as much, down to none, while it would come within 0.05
+       but by half as much, down to none, while it would come within 0.1
        um of a partition's, an SRAM's or the die's signal pin; every
        signal net routed again from no wires; the round's input report kept
        as ``reports/8_3_eco_drc_round<k>_reroute<n>.rpt`` and its figures
@@ -1522,7 +1522,10 @@ marker count for marker count, to the same marker; with the router's net
 order seeded (``-or_seed 1 -or_k 1``) it stalled at 10 markers. The marker's
 box is therefore blocked, but it lies between two pins of the partition's
 face, which can only be reached on M4 from outside the macro, so its
-growth shrinks until it keeps 0.05 um from every such pin.
+growth shrinks until it keeps 0.1 um from every such pin: a blocked box 25
+nm wide or more asks 72 nm of a wire beside it (the kit's spacing table for
+M4 and M5), and with 50 nm kept the probe's route left a pin's wire 60 nm
+from the box.
 
 Settings
 ^^^^^^^^

@@ -30,9 +30,11 @@ if {!$markers} {
 file rename -force $report [report_path 8_3_eco_drc_round${eco_round}_reroute$round.rpt]
 
 # Block each marker's box, grown by the round's margin, on its layer
-# The growth halves, down to none, while the box would come within 0.05 um
+# The growth halves, down to none, while the box would come within 0.1 um
 # of a partition's, an SRAM's or the die's signal pin: the pins at a macro's
-# face can only be reached on their layer, from outside the macro.
+# face can only be reached on their layer, from outside the macro, and a box
+# 25 nm wide or more asks 72 nm of the wire to such a pin (the kit's
+# spacing table for M4 and M5; M6 and M7 alike from 33 nm).
 set margin [lindex {0.1 0.2 0.4} [expr {$round - 1}]]
 set pin_boxes {}
 foreach inst [$block getInsts] {
@@ -55,7 +57,7 @@ proc grown_box {box growth} {
 }
 proc touches_pin {grown pin_boxes} {
   lassign $grown x1 y1 x2 y2
-  set clearance [dbu 0.05]
+  set clearance [dbu 0.1]
   foreach pin $pin_boxes {
     lassign $pin px1 py1 px2 py2
     if {$x1 < $px2 + $clearance && $x2 > $px1 - $clearance &&
