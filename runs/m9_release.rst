@@ -281,6 +281,19 @@ On that round's ``8_3_eco_markers.odb``, in a new session on 8 threads:
      - another route: 7,734, 1,838, 1,292, 271, 183, 168, 164, 164 and 164
        markers in iterations 1 to 9, then 10 from the 23rd to the 41st,
        most of them M4 spacing at ``u_sc1``'s face; stopped
+   * - every net from no wires, the marker's box blocked on M4, its growth
+       halved while it came within 50 nm of a macro's or the die's signal
+       pin (12.5 nm, a box 48 nm tall)
+     - 5 markers from the 22nd iteration to the 41st: three M4 and one M6
+       spacing at ``u_sc1``'s face (y 125.95 to 129.82 um), and the wire
+       to pin ``dl_rdata[1]`` 60 nm from the blocked box, under the 72 nm
+       that the kit's spacing table asks beside a shape 25 nm wide or
+       more; stopped
+   * - the same with 0.1 um kept from pins (growth none, the box itself,
+       24 nm tall)
+     - 7,655, 1,689, 1,270, 246, 201, 167, 150, 133, 105, 103, 93, 79, 78,
+       44, 43, 43, 13 and 13 markers in iterations 1 to 18; under way when
+       this record was written
 
 The marker lies between two of ``u_sc1``'s M4 pins on its east face,
 ``dl_rdata[0]`` and ``dl_rdata[1]`` at y = 130.03 and 130.37 um; the
@@ -289,7 +302,15 @@ be reached on M4 from the east. The ECO now runs up to three reroute rounds
 when its route leaves markers, a session each: every signal net routed again
 from no wires, with each marker's box blocked on its layer and grown by 0.1,
 0.2 or 0.4 um, the growth halved while the box comes within 0.05 um of a
-macro's or the die's signal pin (12.5 nm here). The commits on the way,
-1a58910, b7d654f, d1d0854 and be71e0e, each restarted m9-r13f's stage 8.3
-through the flow's stamps; the first three are replaced by the last.
+macro's or the die's signal pin by 0.1 um (commit ac9183f). The commits
+on the way, 1a58910, b7d654f, d1d0854, be71e0e and ac9183f, each restarted
+m9-r13f's stage 8.3 through the flow's stamps. The run was stopped in its
+ECO round 1 at ac9183f, to leave the machine to the last probe, which is
+the reroute round that m9-r13f would run next on the same database.
+
+Every marker of these routes lies in the strip between ``u_sc1``'s
+east face and its delay line's SRAMs, from y = 125 to 131 um, and most are
+wire ends within 72 nm of the partition's face: the partition's M4 and M6
+obstructions cover its whole outline, so the kit's wide-shape spacing
+applies along the face.
 

@@ -88,10 +88,11 @@ m9-r13b,2026-12-25,ecc9ef9,cpr_top,make signoff in m9-r13's clone moved to ecc9e
 m9-r13c,2026-12-25,ecc9ef9,cpr_top+cpr_subc,make signoff in a clean clone with an empty build and an empty HOME (8 threads),top detailed route (stopped),,,,,,,,partition bit for bit as m9-r13 (9_final.def and 9_final.v); its top 7_cts.odb and 8_1_global_route.odb equal m9-r13b's; stopped in the detailed route that left m9-r13b its marker
 m9-probe-route,2026-12-25,74b0328 (8_2 script),cpr_top,the nets of m9-r13b's marker stripped and detailed_route again on 8_2_route_markers.odb (6 threads),detailed route,,,,,0 router markers,,,second route 24 min 37 s; markers 1 to 0
 m9-ci2,2026-12-25,268e7c5,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 21 minutes beside run m9-r13d
-m9-r13d,2026-12-25,74b0328,cpr_top,make signoff in m9-r13's clone moved to 74b0328 (top from stage 8.2; 8 threads),top detailed route,,,,,1 router marker,,,"first route: one Metal Spacing marker on M4 beside u_sc1 (u_dl1.fill_limit[4]) as in m9-r13b; the net's wires removed and routed again: the same marker in the same place (the probe's second route on 6 threads had cleared it)"
+m9-r13d,2026-12-25,74b0328,cpr_top,make signoff in m9-r13's clone moved to 74b0328 (top from stage 8.2; 8 threads),top detailed route,,,,,1 router marker,,,first route: one Metal Spacing marker on M4 beside u_sc1 (u_dl1.fill_limit[4]) as in m9-r13b; the net's wires removed and routed again: the same marker in the same place (the probe's second route on 6 threads had cleared it)
 m9-ci3,2026-12-25,e80405d,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 14 minutes beside run m9-r13e
 m9-r13e,2026-12-25,e80405d,cpr_top+cpr_subc,make signoff in a clean clone with an empty build and an empty HOME (8 threads),top detailed route,-25.1 (SS) at global route,-25.1,11.9 (FF) at global route,0,1 router marker,,,"partition hold margin 15 ps at global route: partition final report setup +54.8 / hold +7.7 ps (m9-r13: +46.1 / +3.3); top first detailed route 86 min, one Metal Spacing marker on M2 at (127.43, 138.93) between out1_data[106] and the notch obstruction; three in-session reroutes with the box blocked left it in place"
 m9-probe-reroute,2026-12-25,865a285 (8_2_reroute.tcl's steps),cpr_top,"on m9-r13e's 8_2_route_markers.odb in a new session: the marker's box grown by 0.1 um blocked on M2, out1_data[106]'s wires removed, detailed_route (8 threads)",detailed route,,,,,0 router markers,,,26 minutes; markers 1 to 0
 m9-probe-notch,2026-12-25,865a285 (8_2_route.tcl's keep-outs),cpr_top,stage 8.2 with the notch keep-outs on m9-r13e's 8_1_global_route.odb (8 threads),top detailed route (stopped),,,,,,,,"markers 7824, 1687, 1290, 332, 286, 225, 202, 190, 163, 152, 93, 72, 55, 55 in iterations 1 to 14; stopped to leave the machine to m9-r13f"
 m9-ci4,2026-12-25,137a3ba,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 19 minutes (niced) beside run m9-r13f
-m9-r13f,2026-12-25,865a285,cpr_top+cpr_subc,make signoff in a clean clone with an empty build and an empty HOME (8 threads),top timing ECO round 1 (under way),-26.8 (SS) before the ECO,,-12.9 (FF) before the ECO,0,0 router markers after stage 8.2,,,"partition, top 5_place.odb and 8_1_global_route.odb equal m9-r13e's; stage 8.2 with the notch keep-outs 0 markers after 41 iterations (126 min, no reroute round); ECO round 1: 10 cells resized and 24 hold buffers, then the reroute of every signal net; the machine ran about 1.8 times slower than for m9-r13e"
+m9-r13f,2026-12-25,"865a285, continued at 1a58910, b7d654f, d1d0854, be71e0e and ac9183f",cpr_top+cpr_subc,make signoff in a clean clone with an empty build and an empty HOME (8 threads),top timing ECO round 1 (stopped),-26.8 (SS) before the ECO,,-12.9 (FF) before the ECO,0,0 router markers after stage 8.2,,,"partition, top 5_place.odb and 8_1_global_route.odb equal m9-r13e's; stage 8.2 with the notch keep-outs 0 markers after 41 iterations (126 min, no reroute round); ECO round 1: 10 cells resized and 24 hold buffers, then the route of every signal net, 1 marker after 64 iterations (M4 spacing between dl_rdata[139] and u_sc1's face at (109.80, 130.27)), which stopped the stage; continued in the next session through the stamps at each reroute commit, each restarting stage 8.3; stopped in ECO round 1 to leave the machine to m9-probe-eco-reroute; the machine ran about 1.8 times slower than for m9-r13e"
+m9-probe-eco-reroute,2026-12-25,1a58910 to ac9183f (8_3_reroute.tcl),cpr_top,"reroute trials on m9-r13f's first ECO round's 8_3_eco_markers.odb, each in a new session (8 threads)",top detailed route,,,,,see note,,,"marked net alone with the other wires kept: DRT-1231 at out2_data[55]_reg/SE and dl_rdata[139]_reg/SI (also with -no_pin_access); every net from no wires, nothing blocked: the ECO round's route count for count, to the same 1 marker; with -or_seed 1 -or_k 1: 10 markers from the 23rd to the 41st iteration; the box blocked with 50 nm kept from pins (growth 12.5 nm): 5 markers from the 22nd to the 41st; with 0.1 um kept: see the record"

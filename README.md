@@ -49,7 +49,8 @@ The head's RTL mends three faults of release 1.2's function (phase steps at
 APPLY, the detector's false lock, the deskew's missing cycle for the
 crossing). A layout of its partition signed off in run m9-r13, before the
 partition's hold margin rose to 15 ps; its top has no signed-off layout yet
-(runs m9-r13 to m9-r13f), so the figures below are release 1.2's.
+(runs m9-r13 to m9-r13f and m9-probe-eco-reroute), so the figures below are
+release 1.2's.
 
 ## Targets and measured results
 
@@ -271,17 +272,17 @@ Open:
   m9-loop), and no deskew cycle for the crossing at the ends of the range
   (run m9-dsk-cross).
 - The head's function has no signed-off layout (`tb/pending`,
-  `layout_release_1_3`). Run m9-r13e (commit e80405d) made and routed the
-  partition with hold at FF of +7.7 ps in the flow's final report, but the
-  top's detailed route left one M2 spacing marker between a notch-face
-  output pin's wire and the notch, which three reroutes in the same session
-  left in place; a reroute in a new session cleared it
-  (`runs/m9_release.rst`). Stage 8.2 now keeps the pins' vias off the
-  notch's last tracks and reroutes a session a round (commit 865a285); the
-  clean `make signoff` of that commit (run m9-r13f) routed the top with no
-  marker and was in the timing ECO's first round when this was written;
-  its sign-off, then the release, hand-off and gate-level runs of the head,
-  the crossing cases among them, are still to pass.
+  `layout_release_1_3`). The clean `make signoff` of commit 865a285 (run
+  m9-r13f) routed the top with no marker, but the timing ECO's route of
+  every net left one M4 marker at `u_sc1`'s east face, in the strip to its
+  delay line's SRAMs where the top's stubborn markers lie, and the stage
+  stopped. A reroute of that net alone stops on DRT-1231 there, and a new
+  route of every net repeats the ECO's unless something changes (run
+  m9-probe-eco-reroute), so the ECO now reroutes every net in a new session
+  with the marker's box blocked clear of the macro pins (commit ac9183f);
+  `runs/m9_release.rst` has the trials. The sign-off, then the release,
+  hand-off and gate-level runs of the head, the crossing cases among them,
+  are still to pass.
 - The lock window was kept while the detector's error halved, so a static
   phase error of 4 degrees without noise gives lock with a chance of 0.76
   (design review R13-3; `tb/pending`, `lock_window`).
