@@ -291,9 +291,10 @@ On that round's ``8_3_eco_markers.odb``, in a new session on 8 threads:
        more; stopped
    * - the same with 0.1 um kept from pins (growth none, the box itself,
        24 nm tall)
-     - 7,655, 1,689, 1,270, 246, 201, 167, 150, 133, 105, 103, 93, 79, 78,
-       44, 43, 43, 13 and 13 markers in iterations 1 to 18; under way when
-       this record was written
+     - 13 markers at the 17th iteration, 8 from the 34th to the 41st: two
+       M4 and two M6 wire ends at ``u_sc1``'s face (y 124.29 to 130.98
+       um), and two near its southeast corner; still running when this
+       record was written
 
 The marker lies between two of ``u_sc1``'s M4 pins on its east face,
 ``dl_rdata[0]`` and ``dl_rdata[1]`` at y = 130.03 and 130.37 um; the
@@ -306,7 +307,9 @@ macro's or the die's signal pin by 0.1 um (commit ac9183f). The commits
 on the way, 1a58910, b7d654f, d1d0854, be71e0e and ac9183f, each restarted
 m9-r13f's stage 8.3 through the flow's stamps. The run was stopped in its
 ECO round 1 at ac9183f, to leave the machine to the last probe, which is
-the reroute round that m9-r13f would run next on the same database.
+the reroute round that m9-r13f would run next on the same database. That
+round left more markers than the ECO's own route, so the reroute rounds as
+they stand are not expected to clear this database either.
 
 Every marker of these routes lies in the strip between ``u_sc1``'s
 east face and its delay line's SRAMs, from y = 125 to 131 um, and most are

@@ -279,7 +279,8 @@ Open:
   stopped. A reroute of that net alone stops on DRT-1231 there, and a new
   route of every net repeats the ECO's unless something changes (run
   m9-probe-eco-reroute), so the ECO now reroutes every net in a new session
-  with the marker's box blocked clear of the macro pins (commit ac9183f);
+  with the marker's box blocked clear of the macro pins (commit ac9183f),
+  but on that database such a round left 8 markers in the same strip;
   `runs/m9_release.rst` has the trials. The sign-off, then the release,
   hand-off and gate-level runs of the head, the crossing cases among them,
   are still to pass.
