@@ -317,3 +317,44 @@ wire ends within 72 nm of the partition's face: the partition's M4 and M6
 obstructions cover its whole outline, so the kit's wide-shape spacing
 applies along the face.
 
+The strip is 5.0 um wide, from ``u_sc1``'s face at x = 109.8 um to the
+SRAMs of ``u_dl1`` at x = 114.8 um. In m9-r13f's ``8_1_global_route.odb``
+the top's cells (taps, fill and decap aside) cover this share of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - cells
+     - flops
+     - buffers
+     - area share
+   * - 91.5 to 110
+     - 384
+     - 93
+     - 125
+     - 57%
+   * - 110 to 125
+     - 345
+     - 57
+     - 96
+     - 51%
+   * - 125 to 132
+     - 112
+     - 38
+     - 28
+     - 47%
+   * - 132 to 150
+     - 224
+     - 52
+     - 111
+     - 30%
+   * - 150 to 168
+     - 211
+     - 48
+     - 79
+     - 27%
+
+The markers lie where the strip is fullest, below y = 132 um, beside the
+SRAMs' pins and the junction of ``ram_hi`` and ``ram_lo`` at y = 129.9 um.
+
