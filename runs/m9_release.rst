@@ -358,3 +358,20 @@ the top's cells (taps, fill and decap aside) cover this share of it:
 The markers lie where the strip is fullest, below y = 132 um, beside the
 SRAMs' pins and the junction of ``ram_hi`` and ``ram_lo`` at y = 129.9 um.
 
+
+m9-probe-strip: a lower placement density in the delay-line strips
+------------------------------------------------------------------
+
+On m9-r13f's ``4_scan.odb``, outside make and on 7 threads, the top's stages
+5 to 8.1 ran with a placement blockage of 35% maximum density over x =
+110.3 to 114.3 um beside ``u_sc1`` and ``u_sc0``, which global placement
+honoured and which was removed before legalization. The strip's area share
+at placement fell from 42 to 45% to 17 to 22% below y = 132 um. The
+placement's worst setup with ideal clocks fell from +56.7 to +37.6 ps
+(``core_clk``). At global route, with overflow 0, setup before repair read
+-217.4 ps on 104 endpoints (total -10,251 ps) against -293.9 ps on 24
+(total -514 ps) in m9-r13f, and hold -212.4 ps at FF against +1.1 ps; the
+stage then stopped on GRT-0228 in its incremental global route. Why the
+hold fell that far was not read, so the probe neither supports nor rules
+out a lower density there.
+
