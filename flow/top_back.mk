@@ -119,7 +119,7 @@ top-reroute-round:
 
 # 8.3 timing ECO on extracted parasitics
 $(eval $(call top_back_stamp_rule,$(TOP_STAMPS)/8_3_eco.sha,\
-  $(TOP_ROUTE) $(TOP_SDC) $(TOP_SCRIPTS)/8_3_eco.tcl $(TOP_SCRIPTS)/8_3_reroute.tcl $(TOP_BACK_TCL),$(SUBC_LIBS),\
+  $(TOP_ROUTE) $(TOP_SDC) $(TOP_SCRIPTS)/8_3_eco.tcl $(TOP_SCRIPTS)/8_3_eco_route.tcl $(TOP_BACK_TCL),$(SUBC_LIBS),\
   DONT_USE TOP_THREADS TOP_SUBC_DIR TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN))
 
 # A round a session, while anything fails: three rounds of repair at most,
@@ -139,23 +139,33 @@ $(TOP_ECO): $(TOP_STAMPS)/8_3_eco.sha
 	{ echo "Timing ECO, $(TOP_NAME), mode func, setup at SS, hold at FF, extracted parasitics"; echo; \
 	  cat $(TOP_REPORTS)/8_3_eco_round*.txt; } > $(TOP_REPORTS)/8_3_eco.txt
 
-# A round's route that leaves markers gets up to three reroute rounds, a
-# session each, as in 8.2
-.PHONY: top-eco-round top-eco-reroute-round
+# A round's route: up to six attempts, a session each, from the round's
+# placed database. An attempt that stops on DRT-1231 (a pin without access
+# point) lists the pin, one that leaves markers the marked nets, and the
+# next attempt strips their nets as well.
+TOP_ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6
+.PHONY: top-eco-round top-eco-route-attempt
 top-eco-round:
-	@rm -f $(TOP_DIR)/8_3_eco_markers.odb $(TOP_DIR)/8_3_reroute*.odb
+	@rm -f $(TOP_DIR)/8_3_eco_placed.odb $(TOP_DIR)/8_3_eco_strip.txt $(TOP_REPORTS)/8_3_eco_drc*.rpt
 	$(call timed,8_3_eco_round$(ECO_ROUND),$(TOP_LOGS),env ECO_ROUND=$(ECO_ROUND) ECO_LAST=$(ECO_LAST) \
 	  ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_OUTPUT) $(TOP_BACK_RUN) $(TOP_SCRIPTS)/8_3_eco.tcl)
-	@for round in 1 2 3; do \
+	@for attempt in $(TOP_ECO_ROUTE_ATTEMPTS); do \
 	  [ -f $(ECO_OUTPUT) ] && break; \
-	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile top-eco-reroute-round REROUTE_ROUND=$$round || exit 1; \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile top-eco-route-attempt ROUTE_ATTEMPT=$$attempt && continue; \
+	  log=$(TOP_LOGS)/8_3_eco_round$(ECO_ROUND)_route$$attempt.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $$log); \
+	  if [ -n "$$pins" ]; then \
+	    printf '%s\n' "$$pins" | sed 's/^/pin /' >> $(TOP_DIR)/8_3_eco_strip.txt; \
+	  elif ! grep -q 'marked nets listed for the next attempt' $$log; then \
+	    exit 1; \
+	  fi; \
 	done; \
-	rm -f $(TOP_DIR)/8_3_reroute*.odb; \
+	rm -f $(TOP_DIR)/8_3_eco_placed.odb; \
 	[ -f $(ECO_OUTPUT) ]
 
-top-eco-reroute-round:
-	$(call timed,8_3_eco_round$(ECO_ROUND)_reroute$(REROUTE_ROUND),$(TOP_LOGS),env ECO_ROUND=$(ECO_ROUND) \
-	  REROUTE_ROUND=$(REROUTE_ROUND) ECO_OUTPUT=$(ECO_OUTPUT) $(TOP_BACK_RUN) $(TOP_SCRIPTS)/8_3_reroute.tcl)
+top-eco-route-attempt:
+	$(call timed,8_3_eco_round$(ECO_ROUND)_route$(ROUTE_ATTEMPT),$(TOP_LOGS),env ECO_ROUND=$(ECO_ROUND) \
+	  ROUTE_ATTEMPT=$(ROUTE_ATTEMPT) ECO_OUTPUT=$(ECO_OUTPUT) $(TOP_BACK_RUN) $(TOP_SCRIPTS)/8_3_eco_route.tcl)
 
 # 9 final views of the layout
 # The GDS takes the kit's cells, and the partition's layout into each

@@ -142,7 +142,7 @@ proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
 }
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -158,7 +158,15 @@ foreach net [$block getNets] {
     }
   }
   if {$moved} {
-    incr changed
+    lappend changed $net
+  }
+}
+
+# Strip the changed nets for the route stage
+# The other nets keep their routed wires.
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
@@ -178,36 +186,8 @@ if {[llength $problems]} {
   error "ECO: [join $problems {; }]"
 }
 
-# Route every signal net again in its guides
-# An incremental detailed_route on this database stopped on DRT-1231 at a
-# pin of an untouched cell, and with that cell's wires gone, at another one
-# in the next pass (first tries of run m4-signoff): a worker finds no access
-# point of the pin inside its box when the net comes with its old wires.
-# From no wires, as in 8.2, every net is routed afresh in the guides of the
-# incremental global route.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc [report_path 8_3_eco_drc.rpt] -droute_end_iter 64 \
-  -drc_report_iter_step 10 -verbose 1
-
-# Count the markers left
-lassign [read_markers [report_path 8_3_eco_drc.rpt]] markers marked_nets boxes
-
 lappend lines "Round $round: setup margin $setup_margin ps, hold margin $hold_margin ps; \
-[expr {[llength [$block getInsts]] - [dict size $places]}] cells more (fill included), $changed nets changed; \
-$rerouted nets routed again from no wires; router markers after the last iteration: $markers"
+[expr {[llength [$block getInsts]] - [dict size $places]}] cells more (fill included), \
+[llength $changed] nets changed and stripped of their wires"
 write_report 8_3_eco_round$round.txt [join $lines "\n"]
-
-# Written before extraction, which drops the router's patches; a database
-# with markers goes to the reroute rounds (8_3_reroute.tcl) under another name
-if {$markers} {
-  write_db [stage_path 8_3_eco_markers.odb]
-  puts "ECO: $markers router markers left; see [report_path 8_3_eco_drc.rpt]"
-} else {
-  write_db $::env(ECO_OUTPUT)
-}
+write_db [stage_path 8_3_eco_placed.odb]
