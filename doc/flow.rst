@@ -1287,7 +1287,7 @@ Running
        route, with its reroute rounds
    * - ``make -C flow top-eco``
      - 8.3 timing ECO on extracted parasitics, a round a session while
-       anything fails
+       anything fails, and its route attempts
    * - ``make -C flow top-final``
      - 9 final database, DEF, netlist, SPEF, merged GDS and reports
    * - ``make -C flow top-images``
@@ -1369,22 +1369,19 @@ Stages
        stage, with the database kept as ``8_2_route_markers.odb``
    * - 8.3 timing ECO
      - ``8_3_eco.tcl``, a session a round (ECO rounds, below)
-     - ``8_3_eco.odb``
+     - ``8_3_eco_placed.odb``
      - extracted parasitics, repair, legalization of the new and resized
-       cells, the changed nets routed again, fill again;
-       ``reports/8_3_eco.txt`` (every round's report) and
-       ``8_3_eco_drc.rpt``
-   * - 8.3 reroute rounds, while an ECO round's route leaves markers (at
-       most three)
-     - ``8_3_reroute.tcl``, a session a round
-     - the ECO round's database
-     - each marker's box blocked on its layer, grown as in the 8.2 rounds
-       but by half as much, down to none, while it would come within 0.1
-       um of a partition's, an SRAM's or the die's signal pin; every
-       signal net routed again from no wires; the round's input report kept
-       as ``reports/8_3_eco_drc_round<k>_reroute<n>.rpt`` and its figures
-       in ``8_3_eco_round<k>_reroute<n>.txt``; markers left after round 3
-       stop the stage, with the database kept as ``8_3_eco_markers.odb``
+       cells, the changed nets' wires removed, fill again;
+       ``reports/8_3_eco.txt`` (every round's report)
+   * - 8.3 route attempts, for each ECO round that repairs (at most six)
+     - ``8_3_eco_route.tcl``, a session an attempt
+     - ``8_3_eco.odb``
+     - from the round's placed database: the nets listed in
+       ``8_3_eco_strip.txt`` stripped as well; detailed route of the nets
+       without wires, at most 64 iterations; the figures in
+       ``8_3_eco_round<k>_route<n>.txt``; an attempt's markers in
+       ``reports/8_3_eco_drc_round<k>_route<n>.rpt``. A sixth attempt that
+       fails stops the stage
    * - 9 final
      - ``9_final.tcl``, ``merge_gds.py``
      - ``9_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
@@ -1487,10 +1484,13 @@ rounds of repair, then a last session that only measures. A round:
    repair;
 #. locks every cell that was placed before, moves the new and resized
    cells off the macros and legalizes them alone;
-#. ends the incremental global route, fills again, destroys the wires of
-   every signal net and routes them all in detail in their guides (at most
-   64 iterations), as stage 8.2 does; markers left go to the 8.3 reroute
-   rounds, a session each, which route every signal net again.
+#. destroys the wires of each net whose pins changed or moved, ends the
+   incremental global route, fills again and writes its placed database;
+#. routes those nets in detail, in attempts of a session each (target
+   ``top-eco-route-attempt``), every attempt from the placed database. An
+   attempt that stops on DRT-1231 (a pin without an access point) has its
+   pins listed in ``8_3_eco_strip.txt``, one that leaves router markers its
+   marked nets, and the next attempt strips the listed nets too.
 
 The last round's database becomes ``8_3_eco.odb``. When the measuring
 session still finds a failure, its report says so and the stage ends
@@ -1503,29 +1503,24 @@ global route in one session stopped with RSZ-0074 in the same run, hence a
 session a round. Only the new and resized cells move, so that the rest of
 the placement and its global routes stay. In the first tries of run
 m4-signoff (runs m4-try1 and m4-try2) an incremental detailed route, which
-keeps the unchanged nets' wires, stopped on DRT-1231 (a pin without an
-access point) at an untouched flop, and with that flop's wires gone, at
-another one in the next pass; a hold buffer on ``scan_in[20]`` had also
-rerouted that port net along the crowded west edge into 21 markers that no
-pass cleared. Hence the port nets stay as they are, and every net is routed
-afresh, which stage 8.2 does without either fault. Routed wires can take a
-net over its slew limit at FF, where the Liberty limit is tightest, which is
-why each round runs ``repair_design`` first.
+keeps the unchanged nets' wires, stopped on DRT-1231 at an untouched flop,
+and with that flop's wires gone, at another one in the next pass; a hold
+buffer on ``scan_in[20]`` had also rerouted that port net along the crowded
+west edge into 21 markers that no pass cleared. Hence the port nets stay as
+they are. Routed wires can take a net over its slew limit at FF, where the
+Liberty limit is tightest, which is why each round runs ``repair_design``
+first.
 
-The reroute rounds after an ECO round route every net again too. In run
-m9-r13f the first ECO round's route left one M4 marker at ``u_sc1``'s pin
-face, and a route of the marked net alone on that database, with the other
-wires kept, stopped on DRT-1231 at two flops far from it, with and without
-``-no_pin_access`` (run m9-probe-eco-reroute). Routed afresh in a new
-session with nothing blocked, the probe repeated the ECO round's route
-marker count for marker count, to the same marker; with the router's net
-order seeded (``-or_seed 1 -or_k 1``) it stalled at 10 markers. The marker's
-box is therefore blocked, but it lies between two pins of the partition's
-face, which can only be reached on M4 from outside the macro, so its
-growth shrinks until it keeps 0.1 um from every such pin: a blocked box 25
-nm wide or more asks 72 nm of a wire beside it (the kit's spacing table for
-M4 and M5), and with 50 nm kept the probe's route left a pin's wire 60 nm
-from the box.
+From run m4-signoff to run m9-r13f each round routed every net again from
+no wires. In run m9-r13f that route left one M4 marker at ``u_sc1``'s pin
+face. On that database (run m9-probe-eco-reroute) a new session with
+nothing blocked repeated it marker for marker; with the router's net order
+seeded (``-or_seed 1 -or_k 1``) it stalled at 10 markers, and with the
+marker's box blocked, 0.1 um clear of the partition's pins, at 8. A route
+of the marked net alone, with the other wires kept, stopped on DRT-1231 at
+two flops far from it. The route attempts take that path further: each
+attempt strips the nets whose pins lost their access point, up to six
+times.
 
 Settings
 ^^^^^^^^
