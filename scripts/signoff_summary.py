@@ -89,7 +89,8 @@ def check_rows(folder, names):
 
 def eco_rows(top_build, top_figures):
     rows = []
-    logs = sorted((top_build / "logs").glob("8_3_eco_round*.log"))
+    # Round logs alone: the route attempts read no SPEF
+    logs = sorted((top_build / "logs").glob("8_3_eco_round[0-9].log"))
     report = top_build / "reports" / "8_3_eco.txt"
     if not logs or not report.exists():
         return [("top ECO log", "MISS", "no 8_3_eco round log or report", str(top_build / "logs"))]
