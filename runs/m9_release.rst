@@ -293,8 +293,8 @@ On that round's ``8_3_eco_markers.odb``, in a new session on 8 threads:
        24 nm tall)
      - 13 markers at the 17th iteration, 8 from the 34th to the 41st: two
        M4 and two M6 wire ends at ``u_sc1``'s face (y 124.29 to 130.98
-       um), and two near its southeast corner; still running when this
-       record was written
+       um), and two near its southeast corner; stopped after the 41st
+       iteration
 
 The marker lies between two of ``u_sc1``'s M4 pins on its east face,
 ``dl_rdata[0]`` and ``dl_rdata[1]`` at y = 130.03 and 130.37 um; the
@@ -374,4 +374,71 @@ placement's worst setup with ideal clocks fell from +56.7 to +37.6 ps
 stage then stopped on GRT-0228 in its incremental global route. Why the
 hold fell that far was not read, so the probe neither supports nor rules
 out a lower density there.
+
+
+m9-r13f, concluded: the ECO routes the changed nets alone
+---------------------------------------------------------
+
+Commit 5a225d1 changes stage 8.3: each ECO round strips the wires of the
+nets whose pins changed or moved, keeps every other net's wires, and writes
+its placed database; the route then runs in attempts of a session each,
+every attempt from that database, and a pin that an attempt finds without
+an access point (DRT-1231), or a net that it leaves marked, is stripped in
+the next. m9-r13f's clone, pulled to 5a225d1, resumed ``make signoff`` on
+8 threads; the stamps kept the partition and the top up to stage 8.2, and
+stage 8.3 started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - ECO round 1, repair
+     - 104 s
+     - the same repair as before: 10 cells resized, 24 hold buffers; 52
+       nets changed and stripped
+   * - ECO round 1, route attempt 1
+     - 752 s
+     - 61 nets routed (the changed nets and the fill's), no DRT-1231;
+       179, 49 and 48 markers in the first three iterations, none after
+       the fourth
+   * - ECO round 2
+     - 36 s
+     - nothing fails: setup at SS +22.4 ps (``core_clk``), +14.7 ps
+       (``axi_clk``); hold at FF +8.3 ps (``core_clk``)
+
+The rest of ``make signoff`` then ran to MAKE SIGNOFF PASS (summary in
+``runs/m9/m9-r13f_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - ``cpr_subc`` sign-off
+     - 378 s
+     - SIGNOFF PASS, 34 checks; setup SS +54.8 ps, hold FF +7.7 ps, 14.54
+       mW at TT (slave mode 14.80 mW)
+   * - ``cpr_top`` sign-off
+     - 1,943 s
+     - SIGNOFF PASS, 34 checks; setup SS +16.9 ps, hold FF +8.3 ps, 81.43
+       mW at TT; DRC and router markers 0 and 0
+   * - flat timing
+     - 1,087 s
+     - FLAT TIMING PASS; setup +16.9 ps, hold +3.1 ps (``axi_clk`` at SS,
+       ``u_regs.status_q[6]_reg/D``), insertion 526.3 ps, skew 54.9 ps
+   * - own scripts
+     - 172 s
+     - all pass
+
+Flat hold is the one aim missed: +3.1 ps at SS and +3.5 ps at FF on
+``axi_clk``, against +8.4 and +9.6 ps on the partition's views, at the
+status registers that take each partition's lock and error bits from
+``core_clk``. At SS the partition's view times ``u_sc2``'s path from its
+``core_clk`` pin to ``sts_lock`` at 259.1 ps (the top's sign-off report),
+where the flat netlist's own tree, flop and output buffer take 251.9 ps
+(flat timing's report). The top's ECO repairs hold on the views, so it saw
+more than there is. The limit (slack at least 0) is met.
 
