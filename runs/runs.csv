@@ -94,7 +94,10 @@ m9-r13e,2026-12-25,e80405d,cpr_top+cpr_subc,make signoff in a clean clone with a
 m9-probe-reroute,2026-12-25,865a285 (8_2_reroute.tcl's steps),cpr_top,"on m9-r13e's 8_2_route_markers.odb in a new session: the marker's box grown by 0.1 um blocked on M2, out1_data[106]'s wires removed, detailed_route (8 threads)",detailed route,,,,,0 router markers,,,26 minutes; markers 1 to 0
 m9-probe-notch,2026-12-25,865a285 (8_2_route.tcl's keep-outs),cpr_top,stage 8.2 with the notch keep-outs on m9-r13e's 8_1_global_route.odb (8 threads),top detailed route (stopped),,,,,,,,"markers 7824, 1687, 1290, 332, 286, 225, 202, 190, 163, 152, 93, 72, 55, 55 in iterations 1 to 14; stopped to leave the machine to m9-r13f"
 m9-ci4,2026-12-25,137a3ba,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 19 minutes (niced) beside run m9-r13f
-m9-r13f,2026-12-25,"865a285, continued at 1a58910, b7d654f, d1d0854, be71e0e and ac9183f",cpr_top+cpr_subc,make signoff in a clean clone with an empty build and an empty HOME (8 threads),top timing ECO round 1 (stopped),-26.8 (SS) before the ECO,,-12.9 (FF) before the ECO,0,0 router markers after stage 8.2,,,"partition, top 5_place.odb and 8_1_global_route.odb equal m9-r13e's; stage 8.2 with the notch keep-outs 0 markers after 41 iterations (126 min, no reroute round); ECO round 1: 10 cells resized and 24 hold buffers, then the route of every signal net, 1 marker after 64 iterations (M4 spacing between dl_rdata[139] and u_sc1's face at (109.80, 130.27)), which stopped the stage; continued in the next session through the stamps at each reroute commit, each restarting stage 8.3; stopped in ECO round 1 to leave the machine to m9-probe-eco-reroute; the machine ran about 1.8 times slower than for m9-r13e"
+m9-r13f,2026-12-25,"865a285, continued at 1a58910, b7d654f, d1d0854, be71e0e, ac9183f and 5a225d1",cpr_top+cpr_subc,make signoff in a clean clone with an empty build and an empty HOME (8 threads),sign-off (MAKE SIGNOFF PASS),54.8 subc / 16.9 top / 16.9 flat (SS); -26.8 (SS) before the ECO,0,7.7 subc / 8.3 top (FF) / 3.1 flat (SS); -12.9 (FF) before the ECO,0,0 / 0,8033.0 / 64963.8 die,cpr_subc 14.54; cpr_top 81.43,"partition, top 5_place.odb and 8_1_global_route.odb equal m9-r13e's; stage 8.2 with the notch keep-outs 0 markers after 41 iterations (126 min, no reroute round); ECO round 1: 10 cells resized and 24 hold buffers, then the route of every signal net, 1 marker after 64 iterations (M4 spacing between dl_rdata[139] and u_sc1's face at (109.80, 130.27)), which stopped the stage; continued in the next session through the stamps at each reroute commit, each restarting stage 8.3; stopped in ECO round 1 to leave the machine to m9-probe-eco-reroute; the machine ran about 1.8 times slower than for m9-r13e; at 5a225d1 the ECO round routed its 52 changed nets and the fill's (61) with the other wires kept, 0 markers after 4 iterations (752 s); round 2 found nothing failing; both sign-off runs, flat timing and every own script passed (flat hold +3.1 ps at SS under the +5 ps aim)"
 m9-probe-eco-reroute,2026-12-25,1a58910 to ac9183f (8_3_reroute.tcl),cpr_top,"reroute trials on m9-r13f's first ECO round's 8_3_eco_markers.odb, each in a new session (8 threads)",top detailed route,,,,,see note,,,"marked net alone with the other wires kept: DRT-1231 at out2_data[55]_reg/SE and dl_rdata[139]_reg/SI (also with -no_pin_access); every net from no wires, nothing blocked: the ECO round's route count for count, to the same 1 marker; with -or_seed 1 -or_k 1: 10 markers from the 23rd to the 41st iteration; the box blocked with 50 nm kept from pins (growth 12.5 nm): 5 markers from the 22nd to the 41st; with 0.1 um kept: 8 markers at the 41st iteration"
 m9-ci5,2026-12-26,ac9183f,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 14 minutes (niced) beside run m9-probe-eco-reroute
 m9-probe-strip,2026-12-26,ac9183f (stages 5 to 8.1 outside make),cpr_top,"m9-r13f 4_scan.odb with 35% placement blockages in the strips east of u_sc0 and u_sc1 during global placement (7 threads)",top global route (stopped),-217.4 before repair,-10251 before repair,-212.4 (FF) before repair,0,,,,"strip area share 42-45% to 17-22% below y 132 um; GRT-0228 in the incremental global route; hold loss not read"
+m9-tree13,2026-12-26,abd7148 (build of m9-r13f),cpr_top+cpr_subc,"make release in a checkout beside the project, build linked to m9-r13f's",release sign-off,54.8 subc / 16.9 top (SS),0,7.7 subc / 8.3 top (FF),0,0,,cpr_subc 14.54; cpr_top 81.43,"SIGNOFF PASS at the release bars for both levels, lock and record compared"
+m9-handoff13,2026-12-26,5a225d1 (build of m9-r13f),cpr_top,make handoff on the m9-r13f build,hand-off,,,,,,,,HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.5 ps of flat timing; both bad cases fail as they must; route test pass
+m9-ci6,2026-12-26,abd7148,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 20 minutes (niced) beside runs m9-r13h and m9-gatesim13
