@@ -538,8 +538,8 @@ R13-1 to R13-3 are that read's findings.
      - The store holds ``EB_DEPTH`` words and the round times out at count
        ``EB_DEPTH`` - 1.
      - gate-level crossing cases
-     - open: the cases fail on release 1.2 (run m9-dsk-cross); the mended
-       layout has not run them
+     - closed: the cases fail on release 1.2 (run m9-dsk-cross) and pass
+       on release 1.3's layout (run m9-gatesim13)
    * - F5
      - The top's global route took the ``core_clk`` branch to ``u_sc2``
        340 um round the partition where channel n was near its capacity,
@@ -548,12 +548,8 @@ R13-1 to R13-3 are that read's findings.
      - Stage 8.0 routes the hand-built clock nets alone, and stage 8.1 lays
        their routes over the full route.
      - ``reports/8_0_clock_route.txt``, the top's clock arrivals
-     - open: the branch reads 60 um and the partition pins spread 8.4 ps
-       at global route (run m9-r13b); the detailed route then left one
-       marker beside ``u_sc1`` (runs m9-r13b, m9-r13d) or at the notch's
-       west face (run m9-r13e), which stage 8.2's notch keep-outs and its
-       reroute rounds in new sessions address (commit 865a285); no layout
-       with it is signed off
+     - closed: release 1.3's layout, with stages 8.0 and 8.1 as above, is
+       signed off (run m9-r13h)
    * - R13-1
      - The model's ``u_dsk`` timed out a cycle after the RTL and dropped a
        marker in the next cycle (lane 0 at c and c + 10, lane 1 at c + 8).
@@ -572,8 +568,8 @@ R13-1 to R13-3 are that read's findings.
        same phase error, so a static error of 4 degrees without noise gives
        lock with a chance of 0.76 (against 0.0004 before).
      - low
-     - None yet: halving the window changes the RTL, and the layout of the
-       head was under way.
+     - None yet: halving the window changes the RTL and needs a new
+       layout of both levels; release 1.3 carries the window as it is.
      - none
      - open (``tb/pending``, ``lock_window``)
 

@@ -429,9 +429,7 @@ with ``GATESIM_CROSS_MODES=ss``, the sweep alone with the FF delays
 and ``cross127`` by name, and ``make -C flow gatesim-deskew-bad``, all with
 two simulations at once. Release 1.2's rounds time out at a count of
 ``EB_DEPTH`` - 2 = 6 and its largest delay is 6, so it keeps no cycle for
-the crossing, and the crossing cases must fail there at some phase. The
-layout of the mended design has not been made yet, and neither the crossing
-cases nor the bad case have run on it.
+the crossing, and the crossing cases must fail there at some phase.
 
 .. list-table:: Crossing instants of release 1.2 (run m9-dsk-cross):
    pointer bit 1 rising at the first synchronizer stage, ps from the clock
@@ -516,6 +514,55 @@ spread cases in each mode, takes about 76 minutes.
 The bad case, lanes at -4 and +5, fails as it must (SS, 324 s): the marker
 spreads are 9 in all four rounds, every round times out with DSK_ERR, and
 lane 1 is 18 words behind the master at cycle 167, 9 expected.
+
+Release 1.3
+~~~~~~~~~~~
+
+Run m9-gatesim13 ran every target on release 1.3's routed netlists, SPEF and
+SRAM Liberty (``runs/m9/gatesim_m9-gatesim13.txt``), three simulations at
+once: ``gatesim-deskew`` and ``gatesim-deskew-bad`` in one make, and
+``gatesim-deskew-cross`` in another beside it. Its rounds time out at a
+count of ``EB_DEPTH`` - 1 = 7 and its store holds ``EB_DEPTH`` words, so a
+marker spread of 7, which the crossing adds at the range's ends, still
+closes the round.
+
+.. list-table:: Crossing instants of release 1.3 (run m9-gatesim13): lane
+   phase that meets the ``core_clk`` edge at the first synchronizer stage,
+   ps, SS / FF
+   :header-rows: 1
+
+   * - ``u_sc0``
+     - ``u_sc1``
+     - ``u_sc2``
+     - ``u_sc3``
+   * - 198.1 / 138.0
+     - 195.0 / 134.5
+     - 194.6 / 135.0
+     - 188.5 / 130.2
+
+.. list-table:: Run m9-gatesim13 (release 1.3)
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+   * - ``gatesim-deskew``
+     - 13 cases at SS and at FF
+     - 26 of 26 pass
+   * - ``gatesim-deskew-cross``
+     - SS ``spread0`` to ``spread3`` and ``cross184`` to ``cross202``
+       (15); FF ``spread0`` to ``spread3`` and ``cross126`` to ``cross142``
+       (13)
+     - 28 of 28 pass; marker spreads of 7 in the spread cases and between
+       the instants (SS ``cross190`` to ``cross198``, FF ``cross130`` to
+       ``cross136``), 6 elsewhere
+   * - ``gatesim-deskew-bad``
+     - ``bad_minus4`` at SS
+     - fails as it must: spreads of 9, DSK_ERR, lane 1 18 words behind the
+       master at cycle 167
+
+A run took 499 s to 779 s, beside a ``make signoff``; the good cases took
+102 minutes and the crossing cases 107.
 
 
 What is not checked

@@ -12,8 +12,8 @@ project's run table gives each run's command and commit). The figures here
 are those of run m4-signoff, ``make signoff`` from an empty build: its steps
 route both levels, run ``signoff run`` on each, time both levels flat and run
 the own measurement scripts, all on the same layout. Coordinates are in um
-from the die's southwest corner. Section Releases gives what releases 1.1
-and 1.2 change.
+from the die's southwest corner. Section Releases gives what releases 1.1,
+1.2 and 1.3 change.
 
 
 Releases
@@ -79,6 +79,34 @@ for the block at TT on the workload run (run m8-release2).
   (core). The chain lists of that run's build give the order of the flops in
   every chain, from which you generate the tester program.
 * Software: nothing changes.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 mends three faults of release 1.2's function (Greenfinch-CPR
+specification, sections Broadcast, Rotators, slicers and phase detectors,
+Loop and Deskew) and keeps its register map, outline, pins and port
+budgets. It is a new layout of both levels from the RTL, one ``make
+signoff`` from a clean checkout of commit bc7ca70 (run m9-r13h, signed off).
+
+* Software: the sequence in section Programming stays. An APPLY that
+  changes the master, the walk-offs or a delay now steps no lane's phase,
+  and the loops lock at a quarter turn from any start phase, within the
+  pull-in range of section Known function limits.
+* Deskew: every round closes for lanes within +/-(``EB_DEPTH``/2 - 1) cycles
+  of arrival offset, at any lane phase.
+* Scan: each partition holds 3,667 flops at synthesis, against 3,554 in
+  release 1.2, so its chains hold 1,036 flops (lane) and 656, 657, 657 and
+  657 (core); the top's chains 20 and 21 hold 1,141 and 1,142 flops and
+  chain 22 (``axi_clk``) 171 (run m9-r13h). Generate the tester program
+  again from the chain lists of that run's build.
+* Timing: take the port and clock figures from the views of run m9-r13h
+  (``make handoff``, run m9-handoff13). Flat timing reads hold +3.1 ps at SS
+  on ``axi_clk`` at the status registers that take each partition's lock
+  and error bits; the limit is met, the project's aim of +5 ps is not.
+* Power: the block draws 81.43 mW at TT on the workload run and a partition
+  14.54 mW (14.80 mW in slave mode); the flat static drop is 1.85% on VDD
+  and 1.81% on VSS at ``u_sc2`` (run m9-r13h).
 
 
 Outline and pins

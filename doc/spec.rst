@@ -739,15 +739,15 @@ figures of the signed-off layout.
    * - Target
      - Limit
      - Measured on
-     - Measured (run m4-signoff)
+     - Measured (run m9-r13h, release 1.3)
    * - SLVT share of cells
      - at most 28% at each level
      - placed and routed databases of both levels
-     - routed: partition 18.6%, top 15.4%
+     - routed: partition 12.2%, top 13.5%
    * - Partition utilization
      - 58% within 3 points (cell area, taps included, over the core area)
      - the partition's database
-     - 58.1%, routed
+     - 57.1%, routed
    * - Plain top channels
      - at most 12 um wide
      - the top's floorplan
@@ -755,18 +755,17 @@ figures of the signed-off layout.
    * - Gray write pointer at each lane crossing
      - path delay at most 800 ps, bit-to-bit arrival spread at most 250 ps
      - the partition's routed database with its parasitics
-     - 127.1 ps (bit 0) and 31.0 ps, at SS
+     - 96.6 ps (bit 3) and 11.2 ps, at SS
    * - ``core_clk`` flat insertion delay and skew
      - at most 595 ps (trunk 300, partition tree 250, margin 45) and 100 ps
      - flat timing of both levels' routed netlists with their parasitics
-     - 506.5 ps and 59.2 ps, at SS
+     - 489.3 ps and 54.9 ps, at SS
    * - Static IR drop, flat
      - partition 1.0% plus top 2.0%, at most 3% on each rail
      - the sign-off runs of both levels, summed
-     - ``VDD`` 2.210% (partition 0.563%, top 1.647%), ``VSS`` 2.119%
-       (0.533%, 1.586%), at ``u_sc2``
+     - ``VDD`` 1.853% (partition 0.456%, top 1.397%), ``VSS`` 1.805%
+       (0.459%, 1.346%), at ``u_sc2``
 
 With its die fixed (Floorplan), the partition's utilization follows its
 cells: logic that a power measure takes out lowers it, and the lower end of
-the band, 55%, is the floor for such a measure. Release 1.2's partition
-reads 56.5% (run m8-release2).
+the band, 55%, is the floor for such a measure.

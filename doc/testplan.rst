@@ -96,7 +96,8 @@ clocks at one phase, swept in 2 ps steps through the instants at which the
 first synchronizer flops of those two lanes sample the write pointer's
 priming step. Every round must close, with no DSK_ERR and the lanes
 aligned. On release 1.2, whose rounds kept no cycle for the crossing, they
-fail between the two instants (run m9-dsk-cross).
+fail between the two instants (run m9-dsk-cross); on release 1.3 all 28 runs
+pass (run m9-gatesim13).
 
 Its bad case ``bad_minus4`` sets lane 0 at -4 and lane 1 at +5, nine cycles
 apart, and must fail. The crossing takes lanes S cycles apart at the pins to

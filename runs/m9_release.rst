@@ -442,3 +442,68 @@ where the flat netlist's own tree, flop and output buffer take 251.9 ps
 (flat timing's report). The top's ECO repairs hold on the views, so it saw
 more than there is. The limit (slack at least 0) is met.
 
+m9-r13h: release 1.3 from a clean checkout
+------------------------------------------
+
+A clean clone of commit bc7ca70, with an empty build and an empty HOME, ran
+``make signoff`` on 8 threads once, from start to end, with no resume. It
+took 4 hours 7 minutes beside the runs below (partition flow 2,449 s, top flow
+9,459 s, the two sign-off runs 432 and 1,563 s, flat timing
+867 s). The summary (``runs/m9/release_1_3/summary.txt``)::
+
+    cpr_subc signoff run                  PASS     SIGNOFF PASS, 34 checks
+    cpr_subc power TT                     INFO     14.54 mW
+    cpr_subc_slave power TT               PASS     14.80 mW
+    cpr_top signoff run                   PASS     SIGNOFF PASS, 34 checks
+    cpr_top power TT                      INFO     81.43 mW
+    flat timing                           PASS     FLAT TIMING PASS
+    MAKE SIGNOFF PASS
+
+Its routed layout equals m9-r13f's bit for bit: the checksums of both
+levels' ``9_final.def`` and ``9_final.v`` are in ``runs/release_1_3.sha256``,
+and every figure of the two summaries is the same. The router counted the
+same markers in every iteration of stage 8.2 (7,824, 1,687, 1,290 and on, to
+none at the 41st), and the ECO's route attempt routed the same 61 nets to
+none. Its summary counts three ECO round logs where m9-r13f's counts four:
+the route attempt's log matched the summary's pattern at that commit, and
+m9-r13f's build also held a reroute log of its stopped try (the pattern now
+takes the round logs alone, commit a8fc0f6). The pictures of both levels
+and short excerpts of its reports (worst paths, congestion, clock trees,
+utilization, power, the ECO's rounds) are in ``runs/m9/release_1_3``,
+written by ``scripts/run_excerpts.py`` from its build.
+
+On m9-r13f's build, the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - m9-tree13
+     - ``make release`` in a checkout of abd7148 beside the project, so that
+       the lock is found, with ``build`` linked to m9-r13f's build
+     - SIGNOFF PASS at the release bars for both levels, lock and record
+       compared
+   * - m9-handoff13
+     - ``make handoff``
+     - HANDOFF CHECK PASS, 72 arcs at SS, TT and FF within 1.5 ps of flat
+       timing; both bad cases fail as they must
+   * - m9-gatesim13
+     - ``make -C flow gatesim-deskew gatesim-deskew-bad GATESIM_JOBS=3``,
+       and ``make -C flow gatesim-deskew-cross GATESIM_JOBS=3`` with
+       ``GATESIM_DIR`` set to a folder of its own, so that it ran beside
+       the others
+     - GATESIM PASS, 26 of 26 runs of the good cases; GATESIM PASS, 28 of 28
+       crossing runs at SS and FF; the bad case (a lane at -4) fails as it
+       must (``runs/m9/gatesim_m9-gatesim13.txt``)
+
+The first make was stopped once its bad case had ended, so that the
+crossing cases ran only in the second.
+
+Against release 1.2 (run m9-release), the partition's setup at SS fell from
++105.2 to +54.8 ps and its hold at FF rose from +6.7 to +7.7 ps; its power
+fell from 15.06 to 14.54 mW. The top's setup fell from +18.7 to +16.9 ps, its
+hold rose from +7.9 to +8.3 ps, and the block's power fell from 82.67 to
+81.43 mW. Flat hold fell from +7.8 to +3.1 ps, under the +5 ps aim, at the
+status registers (m9-r13f, above).

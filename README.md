@@ -7,9 +7,9 @@ four symbols per subcarrier per 1.0 GHz core cycle), in ASAP7. The top
 delay lines of two `fakeregfile_64x64` SRAMs each, the master phase broadcast,
 the deskew coordinator and an AXI4-Lite register file, in an L-shaped outline.
 
-![cpr_top routed, release 1.2, run m8-release2](runs/m8/cpr_top_routing.png)
+![cpr_top routed, release 1.3, run m9-r13h](runs/m9/release_1_3/cpr_top_routing.png)
 
-Three releases stand in this repository. A fresh clone holds no tag, so each
+Four releases stand in this repository. A fresh clone holds no tag, so each
 is named by its commit.
 
 | Release | Commit | Built by | Runs | State |
@@ -17,6 +17,7 @@ is named by its commit.
 | 1.0 | 1972efd | `make signoff` from a clean checkout | m4-signoff, m4-release, m4-handoff, m4-gatesim2; rebuilt bit for bit in m6-rebuild, m7-rebuild and m7-release | signed off |
 | 1.1 | d19c8ec | at that commit, `make signoff`, then `make eco` on that build, from one clean checkout | m7-release (with m7-eco, m7-handoff and m7-tree on the same databases) | signed off: SIGNOFF PASS for `cpr_top_eco` |
 | 1.2 | 17d4aec | `make signoff` from a clean checkout | m9-release (with m9-tree, m9-handoff and m9-gatesim on the same databases); the same layout as m8-release2 at ae031d7 | signed off: SIGNOFF PASS for `cpr_subc` and `cpr_top` with the power goals |
+| 1.3 | bc7ca70 | `make signoff` from a clean checkout | m9-r13h; m9-tree13, m9-handoff13 and m9-gatesim13 on m9-r13f's build, the same layout bit for bit | signed off: SIGNOFF PASS for `cpr_subc` and `cpr_top` with the power goals |
 
 Release 1.0 is one `make signoff` from a clean checkout of commit 1972efd
 (run m4-signoff): SIGNOFF PASS at both levels with flat timing and every own
@@ -29,7 +30,7 @@ m7-release, record `runs/m7_release_1_1.rst`).
 
 Release 1.2 is the power recovery of release 1.1's function on a new base
 layout (Greenfinch-CPR power recovery). Its function is release 1.1's, folded
-into the mainline at commit 609b70f, so the head builds it with `make
+into the mainline at commit 609b70f, so its commit builds it with `make
 signoff` alone; `make eco` belongs to release 1.1's commit. A clock gate on
 each elastic buffer word and each deskew data word takes 12.2% off the
 partition, and a narrower leaf levelling window and smaller long-wire
@@ -45,44 +46,49 @@ commit ae031d7 by resuming an earlier clean clone at the top's clock tree
 stage; the checksums are in `runs/release_1_2.sha256`. Its records are
 `runs/m8_power.rst` and `runs/m9_release.rst`.
 
-The head's RTL mends three faults of release 1.2's function (phase steps at
-APPLY, the detector's false lock, the deskew's missing cycle for the
-crossing). A layout of its partition signed off in run m9-r13, before the
-partition's hold margin rose to 15 ps; its top has no signed-off layout yet
-(runs m9-r13 to m9-r13f and m9-probe-eco-reroute), so the figures below are
-release 1.2's.
+Release 1.3 mends three faults of release 1.2's function: phase steps at
+APPLY, the detector's false lock, and the deskew's missing cycle for the
+crossing. It is one `make signoff` from a clean checkout of commit bc7ca70,
+with an empty build and an empty HOME (run m9-r13h): SIGNOFF PASS for
+`cpr_subc` and `cpr_top` with their power goals, flat timing and every own
+script passing. Run m9-r13f, an earlier clean clone resumed through the
+flow's stamps at that commit's flow, made the same layout bit for bit; the
+release bars with the lock compared (m9-tree13), the hand-off views
+(m9-handoff13) and the gate-level deskew simulation with the crossing cases
+(m9-gatesim13) ran on its build. The checksums are in
+`runs/release_1_3.sha256`, the record in `runs/m9_release.rst`.
 
 ## Targets and measured results
 
-Release 1.2's figures, from run m8-release2 unless another run is named
+Release 1.3's figures, from run m9-r13h unless another run is named
 (`runs/runs.csv`; the sign-off figures also stand in `runs/signoff.csv`). The
 SRAM has a typical-only timing view, so every top figure that crosses it is
-an estimate at SS and FF. Release 1.0's and 1.1's figures stand in their run
+an estimate at SS and FF. Earlier releases' figures stand in their run
 records.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Power, partition (workload, TT) | at most 15.4 mW (release 1.1: 17.16) | 15.06 mW; 15.32 mW in slave mode (17.45 in release 1.1) |
-| Power, block (top's figure) | at most 83.9 mW (release 1.1: 91.81 at the head) | 82.67 mW; top's own cells 10.28 mW against 11.04 |
-| Setup at SS, every clock and mode, 5% OCV (10% SRAM) | slack >= 0 (aim +10 ps) | partition +105.2 ps; top +18.7 ps; flat +41.5 ps |
-| Hold at FF, every clock and mode | slack >= 0 (aim +5 ps) | partition +6.7 ps; top +7.9 ps; flat +7.8 ps (`u_sc3/u_eb.storage_q[611]_reg/SI`) |
-| Flat insertion / skew, every clock | 595 ps / 100 ps | 473.1 ps (axi_clk) / 34.0 ps (core_clk) at SS |
+| Power, partition (workload, TT) | at most 15.4 mW | 14.54 mW; 14.80 mW in slave mode |
+| Power, block (top's figure) | at most 83.9 mW | 81.43 mW; top's own cells 11.10 mW |
+| Setup at SS, every clock and mode, 5% OCV (10% SRAM) | slack >= 0 (aim +10 ps) | partition +54.8 ps; top +16.9 ps; flat +16.9 ps |
+| Hold at SS and FF, every clock and mode | slack >= 0 (aim +5 ps) | partition +7.7 ps; top +8.3 ps; flat +3.1 ps (`axi_clk` at SS, `u_regs.status_q[6]_reg/D`), under the aim |
+| Flat insertion / skew, every clock | 595 ps / 100 ps | 526.3 ps (axi_clk) / 54.9 ps (core_clk) at SS |
 | Master loop latency | at most 10 cycles | 9 (partition bench `phase_step`) |
 | Throughput | 4 symbols a cycle per partition, 16 for the block | 4 and 16 (benches `workload`) |
-| Deskew range | +/-(EB_DEPTH/2 - 1) = +/-3 cycles | passes at -3 and +3 (top bench `skew_ends`); gate level: 26 of 26 runs pass at SS and FF delays on the routed netlists, a lane at -4 fails (run m8-gatesim) |
-| Partition cells (estimate) | about 24,000 | 25,278 logic and 30,101 all cells at synthesis (EB_DEPTH 8, run m9-release); 32,016 placed |
-| Top cells (estimate) | about 14,000 | 12,524 logic and 13,434 all cells at synthesis; 17,891 routed |
-| SLVT share | at most 28% | partition 19.7%, top 14.0% |
-| Partition utilization | 58% within 3 points | 56.5% |
+| Deskew range | +/-(EB_DEPTH/2 - 1) = +/-3 cycles | passes at -3 and +3 (top bench `skew_ends`); gate level: 26 of 26 runs pass at SS and FF delays on the routed netlists, and 28 of 28 crossing runs, lanes 0 and 3 six cycles apart with their common phase swept through the pointer synchronizers' sampling instants; a lane at -4 fails (run m9-gatesim13) |
+| Partition cells (estimate) | about 24,000 | 24,746 logic (no buffers, inverters or ties) and 29,919 all cells at synthesis (EB_DEPTH 8); 32,561 routed |
+| Top cells (estimate) | about 14,000 | 10,259 logic and 13,673 all cells at synthesis, counted as the partition's; 18,608 routed |
+| SLVT share | at most 28% | partition 12.2%, top 13.5% |
+| Partition utilization | 58% within 3 points | 57.1% |
 | Die area | partition 8,033 um2, top 64,964 um2 (bounding box of the L) | 8,033.0 and 64,963.8 um2 |
 | Plain top channels | at most 12 um | widest 10.032 um (c1) |
-| Gray pointer path / spread | 800 ps / 250 ps | 128.5 ps / 49.4 ps |
-| Static IR drop | partition 1.0%, top 2.0%, flat sum 3% a rail | partition 0.69%, top 1.45%, flat 2.08% (VSS at `u_sc2`) |
-| Coverage (lines / branches) | 90% / 90% | partition 100% / 97.2%; top 99.5% / 96.3% |
+| Gray pointer path / spread | 800 ps / 250 ps | 96.6 ps / 11.2 ps |
+| Static IR drop | partition 1.0%, top 2.0%, flat sum 3% a rail | partition 0.46%, top 1.40%, flat 1.85% (VDD at `u_sc2`) |
+| Coverage (lines / branches) | 90% / 90% | partition 100% / 97.5%; top 99.5% / 96.8% |
 | Mutants (all / control) | 85% / 70% | partition 100% / 100%; top 96.7% / 95% |
 | DRC / router markers | 0 | 0 / 0 at both levels |
-| Hand-off arcs, model against flat | within 8 ps | within 1.8 ps, 72 arcs at SS, TT and FF (run m8-handoff) |
-| Release bars, project tree, lock compared | SIGNOFF PASS with `--release` | SIGNOFF PASS at both levels (`make release` in the project tree, run m8-tree) |
+| Hand-off arcs, model against flat | within 8 ps | within 1.5 ps, 72 arcs at SS, TT and FF (run m9-handoff13) |
+| Release bars, project tree, lock compared | SIGNOFF PASS with `--release` | SIGNOFF PASS at both levels (`make release` beside the project, run m9-tree13) |
 
 ## Using it
 
@@ -227,63 +233,63 @@ Closed:
   hand-off and gate-level deskew passed on it (runs m9-release, m9-tree,
   m9-handoff, m9-gatesim).
 
-- Function repairs at the head (Greenfinch-CPR specification, Broadcast,
-  Rotators, slicers and phase detectors, Loop and Deskew): each stage of
-  `u_bc` takes the configuration applied with its word and the master's
-  load adjustment reaches the slaves with the load, so an APPLY steps no
-  lane's phase (top run `apply_steps`); the detector takes only the inner
-  and outer rings, so the loops lock at a quarter turn from every start
-  phase, with tracking 2.28 deg rms, lock in at most 462 blocks and pull-in
-  -5.75 to +5.5 MHz (runs m9-loop, partition runs `false_lock_master` and
-  `false_lock_slave`); the deskew store and time-out keep one cycle for the
-  crossing (gate-level crossing cases, which fail on release 1.2 in run
-  m9-dsk-cross). Each new scenario failed on release 1.2's RTL and passes
-  on the head's; coverage and mutants pass at both levels.
+- Release 1.3 (commit bc7ca70, run m9-r13h): the function repairs
+  (Greenfinch-CPR specification, Broadcast, Rotators, slicers and phase
+  detectors, Loop and Deskew). Each stage of `u_bc` takes the configuration
+  applied with its word and the master's load adjustment reaches the slaves
+  with the load, so an APPLY steps no lane's phase (top run `apply_steps`);
+  the detector takes only the inner and outer rings, so the loops lock at a
+  quarter turn from every start phase, with tracking 2.28 deg rms, lock in
+  at most 462 blocks and pull-in -5.75 to +5.5 MHz (runs m9-loop, partition
+  runs `false_lock_master` and `false_lock_slave`); the deskew store and
+  time-out keep one cycle for the crossing (gate-level crossing cases, which
+  fail on release 1.2 in run m9-dsk-cross and pass on release 1.3 in run
+  m9-gatesim13). Each new scenario failed on release 1.2's RTL and passes
+  on release 1.3's. One `make signoff` from a clean checkout ends MAKE
+  SIGNOFF PASS with SIGNOFF PASS for `cpr_subc` at 14.54 mW and `cpr_top`
+  at 81.43 mW, flat timing and every own script passing; the release bars
+  (m9-tree13), the hand-off views (m9-handoff13) and the gate-level deskew
+  simulation (m9-gatesim13) pass on the same layout; CI at abd7148 in 20
+  minutes (run m9-ci6).
+- The top's timing ECO routes only the nets it changed, in attempts that
+  strip the nets of pins without access points and of router markers (run
+  m9-r13f; `doc/flow.rst`, ECO rounds). Routing every net again had left a
+  marker at `u_sc1`'s east face that no reroute cleared (runs m9-r13f,
+  m9-probe-eco-reroute).
 - CI holds the globally placed partition and the flow's settings to the
   floorplan and scan targets, and fails on its bad cases (run
   m9-ci-targets).
 
 Open:
 
-- The top's own cells came down 6.9% (11.04 to 10.28 mW), short of the 10%
-  that the block goal of 83.9 mW assumes; the goal is met (82.67 mW)
-  through the partitions' 12.2%. Most of the top's own power is full-rate
-  data registers, long-wire repeaters, port buffers and scan-path hold
-  buffers, none with an enable (`tb/pending`, `top_own_power`).
-- The partition's hold at FF fell from +7.5 to +6.7 ps on scan paths between
-  buffer words behind different clock gates, with 2,531 hold buffers
-  against 1,007; ordering each chain stretch by gate was not tried.
+- The top's own cells draw 11.10 mW in release 1.3, against 10.28 mW in
+  release 1.2 and 11.04 mW in release 1.1, so the 10% cut that the block
+  goal of 83.9 mW assumes is not there; the goal is met (81.43 mW) through
+  the partitions. The clock tree, long-wire repeaters and the broadcast's
+  new registers account for the rise from 1.2 (`tb/pending`,
+  `top_own_power`).
+- Flat hold is +3.1 ps at SS on `axi_clk`, at the status registers that
+  take each partition's lock and error bits, under the +5 ps aim; the
+  top's ECO repairs hold on the partition's views, which read that path
+  7 ps later than the flat netlist (`tb/pending`, `flat_hold_aim`).
 - The gate-level bench does not predict LOCK_LOST: it checks ERROR after
   the traffic outside LOCK_LOST and only that no disabled lane's bit is set.
 - With the lock detector of release 1.0 a single block with a large phase
   error drops the lock, so in the benches' traffic LOCK_LOST sets on every
   lane (14 to 33 losses a run). The scenarios' own limits are listed in the
   test plan.
-- `EB_DEPTH` is 8, the smallest allowed, and the partition is 25,278 logic
-  cells at synthesis in release 1.2 (run m9-release) against its estimate of
+- `EB_DEPTH` is 8, the smallest allowed, and the partition is 24,746 logic
+  cells at synthesis in release 1.3 (run m9-r13h) against its estimate of
   about 24,000: the eight rotators' 32 multipliers are about half of it.
   Function is kept as specified.
 - Two top mutants survive (22 and 97), each listed with its reason in the
   test plan; the bars pass.
-- Release 1.2's function, which its layout carries, has the faults that the
-  head mends: a phase step of every lane at an APPLY that changes the
+- Release 1.2's function, which its layout carries, has the faults that
+  release 1.3 mends: a phase step of every lane at an APPLY that changes the
   walk-offs or the master's delay, a detector that settles 28 degrees off
   the carrier from most start phases (pull-in -1.75 to +1.75 MHz, run
   m9-loop), and no deskew cycle for the crossing at the ends of the range
   (run m9-dsk-cross).
-- The head's function has no signed-off layout (`tb/pending`,
-  `layout_release_1_3`). The clean `make signoff` of commit 865a285 (run
-  m9-r13f) routed the top with no marker, but the timing ECO's route of
-  every net left one M4 marker at `u_sc1`'s east face, in the strip to its
-  delay line's SRAMs where the top's stubborn markers lie, and the stage
-  stopped. A reroute of that net alone stops on DRT-1231 there, and a new
-  route of every net repeats the ECO's unless something changes (run
-  m9-probe-eco-reroute), so the ECO now reroutes every net in a new session
-  with the marker's box blocked clear of the macro pins (commit ac9183f),
-  but on that database such a round left 8 markers in the same strip;
-  `runs/m9_release.rst` has the trials. The sign-off, then the release,
-  hand-off and gate-level runs of the head, the crossing cases among them,
-  are still to pass.
 - The lock window was kept while the detector's error halved, so a static
   phase error of 4 degrees without noise gives lock with a chance of 0.76
   (design review R13-3; `tb/pending`, `lock_window`).
