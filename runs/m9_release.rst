@@ -461,7 +461,11 @@ took 4 hours 7 minutes beside the runs below (partition flow 2,449 s, top flow
 
 Its routed layout equals m9-r13f's bit for bit: the checksums of both
 levels' ``9_final.def`` and ``9_final.v`` are in ``runs/release_1_3.sha256``,
-and every figure of the two summaries is the same. The router counted the
+and every figure of the two summaries is the same. So are their
+``9_final.odb`` files, the partition's timing views and LEF, and the SRAM's
+Liberty copy; their SPEF files differ only in the ``*DATE`` line, and their
+GDS files only in the time stamps of the library and structure headers
+(BGNLIB and BGNSTR records, compared record by record). The router counted the
 same markers in every iteration of stage 8.2 (7,824, 1,687, 1,290 and on, to
 none at the 41st), and the ECO's route attempt routed the same 61 nets to
 none. Its summary counts three ECO round logs where m9-r13f's counts four:
