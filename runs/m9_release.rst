@@ -511,3 +511,14 @@ fell from 15.06 to 14.54 mW. The top's setup fell from +18.7 to +16.9 ps, its
 hold rose from +7.9 to +8.3 ps, and the block's power fell from 82.67 to
 81.43 mW. Flat hold fell from +7.8 to +3.1 ps, under the +5 ps aim, at the
 status registers (m9-r13f, above).
+
+On m9-r13h's own build, from a checkout of ad2b9c1 beside the project with
+``build`` linked to it, ``make release`` gave SIGNOFF PASS at the release
+bars for both levels, lock and record compared (run m9-tree13h), and
+``make handoff`` in its clone gave HANDOFF CHECK PASS, 72 arcs within 1.5
+ps, with both bad cases failing as they must (run m9-handoff13h). Its
+hand-off netlist, LEF, FF model and SDC equal m9-handoff13's; its SS and TT
+models hold the same lines, sorted, with the timing groups of ``rst_n`` in
+another order. The gate-level runs were not repeated on it: their inputs,
+the netlists, the SPEF apart from its date line and the SRAM's Liberty, are
+m9-r13f's. CI passed at ad2b9c1 in 18 minutes (run m9-ci7).

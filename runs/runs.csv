@@ -103,3 +103,6 @@ m9-handoff13,2026-12-26,5a225d1 (build of m9-r13f),cpr_top,make handoff on the m
 m9-ci6,2026-12-26,abd7148,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 20 minutes (niced) beside runs m9-r13h and m9-gatesim13
 m9-r13h,2026-12-26,bc7ca70,cpr_top+cpr_subc,make signoff in a clean clone with an empty build and an empty HOME (8 threads; one run; no resume),sign-off (MAKE SIGNOFF PASS),54.8 subc / 16.9 top / 16.9 flat (SS),0,7.7 subc / 8.3 top (FF) / 3.1 flat (SS),0,0 / 0,8033.0 / 64963.8 die,cpr_subc 14.54; cpr_top 81.43,"release 1.3: layout equal bit for bit to m9-r13f's (runs/release_1_3.sha256); stage 8.2 7,527 s, 0 markers at its 41st iteration; ECO route attempt 1 with 0 markers"
 m9-gatesim13,2026-12-26,5a225d1 (build of m9-r13f),cpr_top+cpr_subc,make -C flow gatesim-deskew gatesim-deskew-bad GATESIM_JOBS=3; make -C flow gatesim-deskew-cross GATESIM_JOBS=3 GATESIM_DIR=build/gatesim_cross beside it,gate-level simulation,,,,,,,,GATESIM PASS 26 of 26 good runs (102 min); GATESIM PASS 28 of 28 crossing runs at SS and FF (107 min); the bad case (lanes at -4 and +5) fails as it must
+m9-tree13h,2026-12-26,ad2b9c1 (build of m9-r13h),cpr_top+cpr_subc,"make release in a checkout beside the project, build linked to m9-r13h's",release sign-off,54.8 subc / 16.9 top (SS),0,7.7 subc / 8.3 top (FF),0,0,,cpr_subc 14.54; cpr_top 81.43,"SIGNOFF PASS at the release bars for both levels, lock and record compared"
+m9-handoff13h,2026-12-26,bc7ca70 (build of m9-r13h),cpr_top,make handoff on the m9-r13h build,hand-off,,,,,,,,"HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.5 ps of flat timing; both bad cases fail as they must; route test pass; netlist, LEF, FF model and SDC equal m9-handoff13's, the SS and TT models hold the same lines in another order"
+m9-ci7,2026-12-26,ad2b9c1,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 18 minutes (niced) beside runs m9-tree13h and m9-handoff13h

@@ -17,7 +17,7 @@ is named by its commit.
 | 1.0 | 1972efd | `make signoff` from a clean checkout | m4-signoff, m4-release, m4-handoff, m4-gatesim2; rebuilt bit for bit in m6-rebuild, m7-rebuild and m7-release | signed off |
 | 1.1 | d19c8ec | at that commit, `make signoff`, then `make eco` on that build, from one clean checkout | m7-release (with m7-eco, m7-handoff and m7-tree on the same databases) | signed off: SIGNOFF PASS for `cpr_top_eco` |
 | 1.2 | 17d4aec | `make signoff` from a clean checkout | m9-release (with m9-tree, m9-handoff and m9-gatesim on the same databases); the same layout as m8-release2 at ae031d7 | signed off: SIGNOFF PASS for `cpr_subc` and `cpr_top` with the power goals |
-| 1.3 | bc7ca70 | `make signoff` from a clean checkout | m9-r13h; m9-tree13, m9-handoff13 and m9-gatesim13 on m9-r13f's build, the same layout bit for bit | signed off: SIGNOFF PASS for `cpr_subc` and `cpr_top` with the power goals |
+| 1.3 | bc7ca70 | `make signoff` from a clean checkout | m9-r13h (with m9-tree13h and m9-handoff13h on the same databases); m9-tree13, m9-handoff13 and m9-gatesim13 on m9-r13f's build, the same layout bit for bit | signed off: SIGNOFF PASS for `cpr_subc` and `cpr_top` with the power goals |
 
 Release 1.0 is one `make signoff` from a clean checkout of commit 1972efd
 (run m4-signoff): SIGNOFF PASS at both levels with flat timing and every own
@@ -51,9 +51,10 @@ APPLY, the detector's false lock, and the deskew's missing cycle for the
 crossing. It is one `make signoff` from a clean checkout of commit bc7ca70,
 with an empty build and an empty HOME (run m9-r13h): SIGNOFF PASS for
 `cpr_subc` and `cpr_top` with their power goals, flat timing and every own
-script passing. Run m9-r13f, an earlier clean clone resumed through the
-flow's stamps at that commit's flow, made the same layout bit for bit; the
-release bars with the lock compared (m9-tree13), the hand-off views
+script passing, the release bars with the lock compared (m9-tree13h) and
+the hand-off views (m9-handoff13h). Run m9-r13f, an earlier clean clone
+resumed through the flow's stamps at that commit's flow, made the same
+layout bit for bit; the release bars (m9-tree13), the hand-off views
 (m9-handoff13) and the gate-level deskew simulation with the crossing cases
 (m9-gatesim13) ran on its build. The checksums are in
 `runs/release_1_3.sha256`, the record in `runs/m9_release.rst`.
@@ -249,8 +250,8 @@ Closed:
   SIGNOFF PASS with SIGNOFF PASS for `cpr_subc` at 14.54 mW and `cpr_top`
   at 81.43 mW, flat timing and every own script passing; the release bars
   (m9-tree13), the hand-off views (m9-handoff13) and the gate-level deskew
-  simulation (m9-gatesim13) pass on the same layout; CI at abd7148 in 20
-  minutes (run m9-ci6).
+  simulation (m9-gatesim13) pass on the same layout; CI at ad2b9c1 in 18
+  minutes (run m9-ci7).
 - The top's timing ECO routes only the nets it changed, in attempts that
   strip the nets of pins without access points and of router markers (run
   m9-r13f; `doc/flow.rst`, ECO rounds). Routing every net again had left a
