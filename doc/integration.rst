@@ -101,7 +101,7 @@ signoff`` from a clean checkout of commit bc7ca70 (run m9-r13h, signed off).
   chain 22 (``axi_clk``) 171 (run m9-r13h). Generate the tester program
   again from the chain lists of that run's build.
 * Timing: take the port and clock figures from the views of run m9-r13h
-  (``make handoff``, run m9-handoff13). Flat timing reads hold +3.1 ps at SS
+  (``make handoff``, run m9-handoff13h). Flat timing reads hold +3.1 ps at SS
   on ``axi_clk`` at the status registers that take each partition's lock
   and error bits; the limit is met, the project's aim of +5 ps is not.
 * Power: the block draws 81.43 mW at TT on the workload run and a partition

@@ -88,8 +88,8 @@ records.
 | Coverage (lines / branches) | 90% / 90% | partition 100% / 97.5%; top 99.5% / 96.8% |
 | Mutants (all / control) | 85% / 70% | partition 100% / 100%; top 96.7% / 95% |
 | DRC / router markers | 0 | 0 / 0 at both levels |
-| Hand-off arcs, model against flat | within 8 ps | within 1.5 ps, 72 arcs at SS, TT and FF (run m9-handoff13) |
-| Release bars, project tree, lock compared | SIGNOFF PASS with `--release` | SIGNOFF PASS at both levels (`make release` beside the project, run m9-tree13) |
+| Hand-off arcs, model against flat | within 8 ps | within 1.5 ps, 72 arcs at SS, TT and FF (run m9-handoff13h) |
+| Release bars, project tree, lock compared | SIGNOFF PASS with `--release` | SIGNOFF PASS at both levels (`make release` beside the project, run m9-tree13h) |
 
 ## Using it
 
@@ -249,9 +249,9 @@ Closed:
   on release 1.3's. One `make signoff` from a clean checkout ends MAKE
   SIGNOFF PASS with SIGNOFF PASS for `cpr_subc` at 14.54 mW and `cpr_top`
   at 81.43 mW, flat timing and every own script passing; the release bars
-  (m9-tree13), the hand-off views (m9-handoff13) and the gate-level deskew
-  simulation (m9-gatesim13) pass on the same layout; CI at ad2b9c1 in 18
-  minutes (run m9-ci7).
+  (m9-tree13h, m9-tree13), the hand-off views (m9-handoff13h, m9-handoff13)
+  and the gate-level deskew simulation (m9-gatesim13) pass on the same
+  layout; CI at ad2b9c1 in 18 minutes (run m9-ci7).
 - The top's timing ECO routes only the nets it changed, in attempts that
   strip the nets of pins without access points and of router markers (run
   m9-r13f; `doc/flow.rst`, ECO rounds). Routing every net again had left a
