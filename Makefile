@@ -10,10 +10,10 @@ export TMPDIR := /tmp
 # partition's placed database and the top's synthesized netlist.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-eb test-function test-flow test-checks test-early vectors \
+.PHONY: test test-model test-eb test-depths test-function test-flow test-checks test-early vectors \
   flow signoff release handoff
 
-test: test-model test-eb test-function test-flow test-checks test-early
+test: test-model test-eb test-depths test-function test-flow test-checks test-early
 
 test-model:
 	@mkdir -p $(CI_OUT)
@@ -40,6 +40,23 @@ test-eb:
 	vvp -n $(EB_OUT)/bad.vvp > $(EB_OUT)/bad.log 2>&1
 	@grep -q '^EB PRIME FAIL' $(EB_OUT)/bad.log || (echo "test-eb: the bench passed the single priming value" && false)
 	@echo "test-eb: the bench fails the single priming value, as it must"
+
+# Partition bench at buffer depths 10 and 12, then at depth 12 on a copy of
+# the deskew delay whose read offset takes the store size in three bits
+# (must fail in deskew_range). At depth 8 the copy reads the same words.
+DEPTH_OUT := $(CI_OUT)/depths
+DESKEW    := rtl/subc/cpr_deskew_delay.sv
+
+test-depths:
+	@mkdir -p $(DEPTH_OUT)/bad
+	python3 scripts/bench/depth_bench.py --depth 10 --out $(DEPTH_OUT)/depth10
+	python3 scripts/bench/depth_bench.py --depth 12 --out $(DEPTH_OUT)/depth12
+	sed "s/+ (AddressWidth + 1)'(Words) - (AddressWidth + 1)'(tap);/+ (AddressWidth - 1)'(Words) - (AddressWidth + 1)'(tap);/" $(DESKEW) > $(DEPTH_OUT)/bad/cpr_deskew_delay.sv
+	@! cmp -s $(DESKEW) $(DEPTH_OUT)/bad/cpr_deskew_delay.sv || (echo "test-depths: the bad copy is unchanged" && false)
+	! python3 scripts/bench/depth_bench.py --depth 12 --out $(DEPTH_OUT)/bad --replace $(DESKEW)=$(DEPTH_OUT)/bad/cpr_deskew_delay.sv > $(DEPTH_OUT)/bad.log 2>&1
+	@tail -n 1 $(DEPTH_OUT)/bad.log
+	@grep -q '^deskew_range: BENCH FAIL' $(DEPTH_OUT)/bad.log || (echo "test-depths: deskew_range passed the three-bit store size" && false)
+	@echo "test-depths: deskew_range fails the three-bit store size, as it must"
 
 test-function:
 	@mkdir -p $(CI_OUT)

@@ -16,6 +16,8 @@ Vectors
 The model writes the vectors into ``tests/cases/<bench>/<scenario>/`` with
 ``python3 model/gen_vectors.py``; they are committed with the generator. All
 files are text, one hexadecimal word per line, read with ``$readmemh``.
+With ``--depth N --partition --out DIR`` the model writes the partition's
+vectors for another buffer depth under ``DIR``; these are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +87,30 @@ copy of the buffer that leaves PRIME at the priming value alone, which must
 fail: it stays in PRIME at each of the 15 phases, as lane 2 did in
 gate-level run m4-gatesim (Greenfinch-CPR gate-level deskew simulation,
 Results).
+
+Other buffer depths
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off bench runs the partition at ``EB_DEPTH`` 8 alone, since it may
+set no parameter of the design. ``make test-depths`` runs all twelve
+partition scenarios at depths 10 and 12 as well. For each depth,
+``scripts/bench/depth_bench.py`` writes the model's vectors into the build
+folder, sets ``EbDepth`` on a copy of the bench's partition instance, builds
+it with Verilator, and passes the vectors' folder with ``+cases=DIR``.
+Verilator can't read the kit's clock gate model, so the scan bench's model of
+the cell stands in. A run passes on BENCH PASS, with no BENCH FAIL, error or
+failed assertion, a clean exit and no time-out.
+
+``reset_traffic`` holds 32 + ``EB_DEPTH`` words invalid around its reset:
+the largest tap that the bench applies out of reset drops ``EB_DEPTH`` - 1
+words behind the reset's probe word when it returns to 0.
+
+The target then runs depth 12 on a copy of the deskew delay whose read offset
+adds the store size cut to two bits fewer than the offset's, three at depth
+12, which must fail. At depth 8 the copy reads the same words: there the cut
+size is 0, and the offset wraps at a power of two. At depth 12 ``deskew_range`` fails, with 7 words repeated
+where the tap of 11 repeats 11, and ``reset_traffic`` fails on a lost word
+(run m10-depths).
 
 Gate-level deskew cases
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,6 +687,10 @@ Weaknesses found
 * The lock window was kept while the detector's E halved for a given phase
   error, so LOCK can rise at a static error of 4 degrees (design review
   R13-3); no run holds LOCK to a bound on the phase error.
+* The top bench, the gate-level runs and the sign-off mutant check run at
+  ``EB_DEPTH`` 8 alone. A fault in a count that wraps at a depth that is not
+  a power of two can read the same words at depth 8, and only the partition
+  bench at depths 10 and 12 shows it.
 
 Physical checks that wait for the routed design
 -----------------------------------------------

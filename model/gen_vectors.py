@@ -513,7 +513,9 @@ def scen_valid_gap(depth):
 def scen_reset_traffic(depth):
     n = 4000 - LEAD
     r_at = LEAD + 1800           # rst_n asserted as this word reaches the pins
-    gap = 40                     # words held invalid around the reset
+    # The bench's largest tap out of reset drops EB_DEPTH - 1 words behind
+    # the reset's probe word, so the gap grows with the depth.
+    gap = 32 + depth             # words held invalid around the reset
     seg2 = r_at + gap
     lane = ch.make_group(n, seed=108, snr_db=SNR_DB, linewidth_hz=LINEWIDTH,
                          nsc=1, phase0_deg=(5, 0, 0, 0), lead=LEAD,
@@ -705,10 +707,10 @@ PART_SCENARIOS = [
 
 
 def gen_partition(args):
-    name, depth = args
+    name, depth, cases = args
     fn = dict(PART_SCENARIOS)[name]
     lane, recs, exp, bci, extra, files = fn(depth)
-    d = os.path.join(CASES, 'cpr_subc_tb', name)
+    d = os.path.join(cases, 'cpr_subc_tb', name)
     os.makedirs(d, exist_ok=True)
     write_lines(os.path.join(d, 'lane.hex'), [lane_line(w) for w in lane.words])
     write_lines(os.path.join(d, 'expect.hex'),
@@ -1018,11 +1020,11 @@ def top_errors(lanes, top, settle, windows=()):
 
 
 def gen_top(args):
-    name, depth = args
+    name, depth, cases = args
     scn = next(s for s in top_scenarios(depth) if s.name == name)
     lanes, top = run_top(scn, depth)
     errs = top_errors(lanes, top, scn.settle, scn.windows())
-    d = os.path.join(CASES, 'cpr_top_tb', name)
+    d = os.path.join(cases, 'cpr_top_tb', name)
     os.makedirs(d, exist_ok=True)
     for k in range(4):
         write_lines(os.path.join(d, 'lane%d.hex' % k),
@@ -1110,24 +1112,28 @@ def main():
     ap.add_argument('--depth', type=int, default=8, help='elastic buffer depth')
     ap.add_argument('--only', default=None, help='write only the scenario of this name')
     ap.add_argument('--jobs', type=int, default=2, help='worker processes')
+    ap.add_argument('--partition', action='store_true', help="write the partition's scenarios alone")
+    ap.add_argument('--out', default=CASES, help='folder that takes the benches\' folders')
     args = ap.parse_args()
-    jobs = [('p', n) for n, _ in PART_SCENARIOS] + [('t', n) for n in TOP_NAMES]
+    jobs = [('p', n) for n, _ in PART_SCENARIOS]
+    if not args.partition:
+        jobs += [('t', n) for n in TOP_NAMES]
     if args.only:
         jobs = [j for j in jobs if j[1] == args.only]
     with Pool(args.jobs) as pool:
-        res = pool.map(_dispatch, [(kind, n, args.depth) for kind, n in jobs])
+        res = pool.map(_dispatch, [(kind, n, args.depth, args.out) for kind, n in jobs])
     for line in res:
         print(line)
 
 
 def _dispatch(job):
-    kind, name, depth = job
+    kind, name, depth, cases = job
     if kind == 'p':
-        n, extra = gen_partition((name, depth))
+        n, extra = gen_partition((name, depth, cases))
         keys = [k for k in extra if k.startswith(('figure', 'model'))]
         return 'cpr_subc_tb/%s: %s' % (n, ' '.join('%s=%s' % (k, extra[k])
                                                    for k in keys))
-    n, errs, stats, log = gen_top((name, depth))
+    n, errs, stats, log = gen_top((name, depth, cases))
     return ('cpr_top_tb/%s: errors after settle %s, '
             'eb errors %s, dsk %s' % (
                 n, [e[0] for e in errs],

@@ -112,10 +112,9 @@ def write_case(name, skew, phases, seed, out_dir):
     """Run the model on one case and write its files; return the meta.txt path."""
     scenario = vectors.TopScenario(name, DATA_WORDS, seed, dict(phase0_deg=PHASE0_DEG), vectors.RESET_CFG.copy(),
                                    phases, settle=SETTLE_WORD, skew=skew)
-    # gen_top writes under CASES/cpr_top_tb and finds its scenario by name
-    vectors.CASES = out_dir
+    # gen_top writes under out_dir/cpr_top_tb and finds its scenario by name
     vectors.top_scenarios = lambda depth: [scenario]
-    vectors.gen_top((name, DEPTH))
+    vectors.gen_top((name, DEPTH, out_dir))
     return os.path.join(out_dir, "cpr_top_tb", name, "meta.txt")
 
 

@@ -98,7 +98,8 @@ The test command, which `.ci/run` calls:
     make test
 
 It runs the model's pointer-code check, the buffer priming bench and its
-failing case, `signoff run` with `--only lock,design,bench,coverage,mutants`
+failing case, the partition bench at buffer depths 10 and 12 and its failing
+case, `signoff run` with `--only lock,design,bench,coverage,mutants`
 at both levels, the partition flow through global placement with its checks
 (and their failing case), the floorplan and scan targets on that database and
 the flow's settings (and their failing cases), the floorplan check's failing
@@ -260,6 +261,10 @@ Closed:
 - CI holds the globally placed partition and the flow's settings to the
   floorplan and scan targets, and fails on its bad cases (run
   m9-ci-targets).
+- CI runs the partition bench at buffer depths 10 and 12 as well as 8, and
+  fails it on a copy of the deskew delay whose read offset takes the store
+  size in three bits, which reads the same words at depth 8 (run
+  m10-depths; test plan, Other buffer depths).
 
 Open:
 
@@ -297,6 +302,8 @@ Open:
 - Known function limits of the head: the buffer's RUN margin is one lane
   cycle at depth 8. Weaknesses that the top scenarios found are listed in the
   test plan.
+- The top bench, the gate-level runs and the sign-off mutant check run at
+  `EB_DEPTH` 8 alone; only the partition bench runs at 10 and 12.
 - CI holds the partition's utilization only to the band's upper end: its
   globally placed database reads 53.2% (run m9-ci-targets), and the lower
   end, 55%, is judged on the routed partition in `make signoff`.
