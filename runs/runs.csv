@@ -106,3 +106,5 @@ m9-gatesim13,2026-12-26,5a225d1 (build of m9-r13f),cpr_top+cpr_subc,make -C flow
 m9-tree13h,2026-12-26,ad2b9c1 (build of m9-r13h),cpr_top+cpr_subc,"make release in a checkout beside the project, build linked to m9-r13h's",release sign-off,54.8 subc / 16.9 top (SS),0,7.7 subc / 8.3 top (FF),0,0,,cpr_subc 14.54; cpr_top 81.43,"SIGNOFF PASS at the release bars for both levels, lock and record compared"
 m9-handoff13h,2026-12-26,bc7ca70 (build of m9-r13h),cpr_top,make handoff on the m9-r13h build,hand-off,,,,,,,,"HANDOFF CHECK PASS: 72 arcs at SS TT FF within 1.5 ps of flat timing; both bad cases fail as they must; route test pass; netlist, LEF, FF model and SDC equal m9-handoff13's, the SS and TT models hold the same lines in another order"
 m9-ci7,2026-12-26,ad2b9c1,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 18 minutes (niced) beside runs m9-tree13h and m9-handoff13h
+m10-depths,2026-12-27,cd6fe94,cpr_subc,make test-depths in a clean clone,partition bench at other buffer depths,,,,,,,,"DEPTH 10 and DEPTH 12 BENCH PASS, 12 runs each; the bad case (read offset with the store size in three bits) fails at depth 12 in deskew_range (7 words repeated where 11 are expected) and reset_traffic (dl_wvalid low where lane word 1863 is valid); 40 s"
+m10-ci,2026-12-27,cd6fe94,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,"rc 0 in 15 minutes, with make test-depths (DEPTH 10 and 12 BENCH PASS; its bad case fails in deskew_range as it must)"
