@@ -108,9 +108,9 @@ words behind the reset's probe word when it returns to 0.
 The target then runs depth 12 on a copy of the deskew delay whose read offset
 adds the store size cut to two bits fewer than the offset's, three at depth
 12, which must fail. At depth 8 the copy reads the same words: there the cut
-size is 0, and the offset wraps at a power of two. At depth 12 ``deskew_range`` fails, with 7 words repeated
-where the tap of 11 repeats 11, and ``reset_traffic`` fails on a lost word
-(run m10-depths).
+size is 0, and the offset wraps at a power of two. At depth 12
+``deskew_range`` fails, with 7 words repeated where the tap of 11 repeats
+11, and ``reset_traffic`` fails on a lost word (run m10-depths).
 
 Gate-level deskew cases
 ~~~~~~~~~~~~~~~~~~~~~~~
