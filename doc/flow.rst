@@ -463,8 +463,9 @@ stores, flops with their enable and read multiplexers, most of the rest.
 The RTL default of ``EbDepth`` is 8, as the top instantiates the partition
 without a parameter.
 
-Placement (run: ``make -C flow subc``, ``build/subc/reports/5_2_place.txt``),
-at SS with the flow SDC:
+Placement, run m1-subc-place (``make -C flow subc``,
+``build/subc/reports/5_2_place.txt``, excerpt in ``runs/m1``), at SS with the
+flow SDC:
 
 .. list-table::
    :header-rows: 1
@@ -472,26 +473,29 @@ at SS with the flow SDC:
    * - Figure
      - Value
    * - die
-     - 104.760 x 76.680 um (core 102.600 x 74.520 um)
+     - 105.624 x 76.680 um (core 103.464 x 74.520 um)
    * - worst setup slack, ``core_clk`` (TNS)
-     - +6.5 ps (0), on ``cfg_ki`` into ``u_loop.f_q``
+     - +117.8 ps (0), from ``u_loop.bci_load_q`` into ``u_loop.r_q``
    * - worst setup slack, ``lane_clk`` (TNS)
-     - +123.9 ps (0)
+     - +116.1 ps (0)
    * - worst register path: rotator, loop, table, table fan-out
-     - +152.8, +132.4, +212.9, +732.9 ps
+     - +180.0, +117.8, +201.4, +741.7 ps
    * - worst register path: buffer, deskew, slicer and sum
-     - +677.2 (Gray pointer against 800 ps), +137.7, +180.5 ps
+     - +681.4 (Gray pointer against 800 ps), +147.4, +157.2 ps
+   * - worst input and output path
+     - +514.8, +264.3 ps
    * - placed cells (taps aside), logic cells
-     - 31,565, 27,878
+     - 32,242, 28,510
    * - SLVT share
-     - 16.7%
+     - 17.7%
    * - utilization (cells and taps over the core)
-     - 56.4%
+     - 56.9%
    * - scan chains
-     - lane 1,036 flops; core 625, 626, 625, 626; 4 reset synchronizer
+     - lane 1,036 flops; core 628, 629, 628, 629; 4 reset synchronizer
        flops left out
 
-Stage wall times of the same run, on eight threads of a shared machine:
+Stage wall times of an earlier placed run at the same settings, on eight
+threads of a shared machine:
 
 .. list-table::
    :header-rows: 1
@@ -961,11 +965,9 @@ Open items
 * The kit's decap cells have no Liberty view, so their leakage is in no
   power figure (run m2-subc-route: 19,042 decaps among the 38,426 fill cells
   of ``9_final.def``).
-* The partition is 37% over the planned cell count at the smallest depth,
-  and its die is 104.8 x 76.7 um against the plan's 90 x 65 um.
-* The configuration inputs ``cfg_kp``, ``cfg_ki`` and ``cfg_kr`` feed the
-  loop's shifters without a register, so the worst ``core_clk`` path runs
-  from a port; a register at the pins would end it.
+* The partition is over its estimate of about 24,000 cells (24,746 logic
+  and 29,919 in all at synthesis, run m9-r13h), and its die is 104.8 x
+  76.7 um against the plan's 90 x 65 um.
 * The scan chains are ordered on the rough placement of stage 4 and are not
   reordered after timing-driven placement or the clock tree.
 * The CI check of shift mode holds ``scan_en`` at the scan flops rather

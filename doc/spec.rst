@@ -320,7 +320,8 @@ A block enters the rotator input registers in cycle n. Its stages are:
      - error sum E
    * - c5
      - n+5
-     - P, f (master), r (slave); the broadcast input registers ``bci_*``
+     - P, f (master), r (slave); the input registers of ``bci_*``,
+       ``cfg_master`` and the gains
    * - c6
      - n+6
      - theta, the frequency used fu, theta_t for t = 0..3
@@ -383,8 +384,8 @@ master's adjustment (Broadcast), and so do the words after it until the
 master's adjusted phase comes back in its own word. A slave whose delay stays
 therefore runs through the change with no step on its valid words, and one
 whose delay changes comes back from its refill with the phase error that it
-had before. In reset ``master_q`` follows ``cfg_master`` and theta, f, r, P, fu and
-theta_t are zero.
+had before. In reset ``master_q`` takes ``cfg_master`` of the same edge, not
+its c5 register, and theta, f, r, P, fu and theta_t are zero.
 
 Status
 ~~~~~~
