@@ -265,6 +265,10 @@ Closed:
   fails it on a copy of the deskew delay whose read offset takes the store
   size in three bits, which reads the same words at depth 8 (run
   m10-depths; test plan, Other buffer depths).
+- The specification names the input registers of `cfg_master` and the
+  gains at c5 and says which `cfg_master` the mode takes in reset
+  (Greenfinch-CPR specification, Pipeline and loop latency, Master-select
+  change and phase continuity); no RTL changed.
 
 Open:
 
