@@ -108,3 +108,4 @@ m9-handoff13h,2026-12-26,bc7ca70 (build of m9-r13h),cpr_top,make handoff on the 
 m9-ci7,2026-12-26,ad2b9c1,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 18 minutes (niced) beside runs m9-tree13h and m9-handoff13h
 m10-depths,2026-12-27,cd6fe94,cpr_subc,make test-depths in a clean clone,partition bench at other buffer depths,,,,,,,,"DEPTH 10 and DEPTH 12 BENCH PASS, 12 runs each; the bad case (read offset with the store size in three bits) fails at depth 12 in deskew_range (7 words repeated where 11 are expected) and reset_traffic (dl_wvalid low where lane word 1863 is valid); 40 s"
 m10-ci,2026-12-27,cd6fe94,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,"rc 0 in 15 minutes, with make test-depths (DEPTH 10 and 12 BENCH PASS; its bad case fails in deskew_range as it must)"
+m11-ci,2026-12-27,3867a99,all,.ci/run in a clean clone with an empty HOME,CI suite,,,,,,,,rc 0 in 14 minutes; documents-only change (issue on the configuration input registers)
